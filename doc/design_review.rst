@@ -1,0 +1,237 @@
+Design review
+=============
+
+Each finding below is a case that was worked through the plan step by step
+until it failed, before any RTL was written. None was found by simulation.
+Findings R1 to R9 and M1 to M7 come from the first review of the plan, and S1
+to S4 from a second review of the plan and the changes that followed it. The
+design specification describes the design with every fix applied, and the
+last column names the run that must pass for each finding.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Core 3 pops while slice 0 is gated. The pop reaches the slice in the
+       same cycle as its wake, so the root gate opens one edge late and the
+       pop is lost. A grant to a slice that has just gone idle is lost the
+       same way.
+     - serious
+     - Pops, wakes and credit returns are captured by free-running flops
+       ahead of the root gate. The grant's wake comes from ranking stage 2,
+       and a grant in flight counts as work.
+     - ``+test=gated_wake``
+   * - R2
+     - Core 5 pops its 40-entry queue every cycle. Every grant on queue 5
+       then misses because the pop takes the head, so a thief starves, and
+       one miss already costs 12 cycles against the bound of 10.
+     - serious
+     - The pop takes entry 0 and the grant entries 1 to *k* from a second
+       run register, and the head moves by 1 + *k*.
+     - ``+test=same_cycle``, model/murphi/rxq_queue_head.m
+   * - R3
+     - Port 5 is stalled. A lane hold across the registered boundary comes a
+       cycle late, so a descriptor in flight is overwritten, and the other
+       seven cores of the slice get nothing while the port stays stalled.
+     - serious
+     - Home delivery runs on credits held in the slice, and a lane never
+       holds.
+     - ``+test=stalled_port``
+   * - R4
+     - All work sits in slice 0 and 24 cores steal. A hit every three cycles
+       adds four entries to the steal buffer, which drains one per cycle
+       under strict priority, so it overflows and the slice's own cores get
+       no pops.
+     - serious
+     - A slice is granted only with room in its steal buffer, and the lane
+       alternates between the steal buffer and pops.
+     - ``+test=steal_storm``
+   * - R5
+     - One enqueue bus with a 5-bit queue number reaches four identical
+       slices, so a descriptor for queue 13 is written into queues 5, 13, 21
+       and 29.
+     - serious
+     - The steering unit decodes queue bits [4:3] into a valid for each
+       slice.
+     - ``+test=workload``, scoreboard of single delivery
+   * - R6
+     - In the idle run every ``core_steal`` is high and every queue is
+       empty, yet each thief that missed is ranked again and a grant leaves
+       almost every cycle, which wakes every slice.
+     - serious
+     - Only non-empty queues are ranked, no grant is made without a
+       candidate, and the ranking is clocked only while a thief waits and
+       some slice is busy.
+     - ``+test=idle``, idle-power script
+   * - R7
+     - ``rst_n`` falls while core 7's port buffer holds two descriptors with
+       ``core_ready[7]`` low. The buffer's gate is closed, so
+       ``core_valid[7]`` stays high through the reset and an old descriptor
+       is delivered after it. Pending pops in a gated slice survive too.
+     - serious
+     - The synchronised reset is ORed into every root and leaf enable, and
+       the minimum reset length covers the synchroniser, the enables and
+       the longest pipeline.
+     - ``+test=resets``, ``+test=reset_random``
+   * - R8
+     - Boundary budgets of 25% and 75% for the grant, and 40% and 60%
+       elsewhere, use the whole period. Only the 34 ps of uncertainty is left
+       for about 40 ps of OCV and up to 100 ps of skew, so the grant's flat
+       slack is -6 to -106 ps while each block passes alone, and hold at FF
+       is worse.
+     - serious
+     - Budgets are taken net of uncertainty, a 30 ps skew bound between
+       allocator and slice registers and 40 ps of OCV, with 55 ps of hold
+       margin at partition ports.
+     - flat-timing script at SS and FF on every layout, skew script
+   * - R9
+     - Full-load power is estimated near 7 mW with good leaf gating, while
+       leakage at SS 100 C comes to about 1.15 mW, which alone exceeds the
+       15% idle limit.
+     - serious
+     - Leakage is held to 8% of full-load power at SS 100 C and estimated
+       from the first synthesis. RVT is used wherever slack allows and SLVT
+       only where slack needs it.
+     - idle-power script at SS and TT with leakage reported apart, from the
+       first synthesis on
+   * - M1
+     - The steal latency left out the allocator lane flop, so its count was
+       one cycle short.
+     - minor
+     - Recounted with the third ranking stage as the grant flop, 7 cycles
+       with one spare for a crossbar stage.
+     - ``+test=workload``, figure ``steal_latency_max``
+   * - M2
+     - A claim that starts at the grant misses the rankings already in the
+       pipeline, so two thieves can be granted the same queue.
+     - minor
+     - A queue is claimed from its grant until its new occupancy reaches the
+       ranking input, and the last stage checks claims again.
+     - model/murphi/rxq_messages.m, ``+test=steal_storm``
+   * - M3
+     - The allocator and the slices stack to 198 of 200 um, which leaves no
+       room for the joint that 640 crossing nets need.
+     - minor
+     - A 6 um joint, a die of about 286 x 204 um, and slice and allocator
+       pins placed facing each other by one script.
+     - scripts/check_floorplan.py in CI
+   * - M4
+     - Outstanding pops counted in the slice differ from the host's count
+       while descriptors wait in a port buffer.
+     - minor
+     - A pop is outstanding from its pulse to the transfer of a home
+       descriptor at the port, and the allocator counts it.
+     - ``+test=pop_limit``
+   * - M5
+     - A single space bit cannot stop the enqueues already in flight, so a
+       full queue would take a 65th and a 66th descriptor.
+     - minor
+     - The space bit falls at 64, and the queue holds 64 +
+       ``PREFETCH_DEPTH`` descriptors.
+     - ``+test=full_queue``
+   * - M6
+     - A descriptor stalled before the table read sees a table write that
+       was made after it was accepted.
+     - minor
+     - The table is read once at acceptance and a stall holds the result.
+     - ``+test=table_write``
+   * - M7
+     - ``rx_ready`` and ``ring_in_ready`` stay high for one edge after a
+       reset asserts, so logic that is entering reset can accept a transfer.
+     - minor
+     - Each ready is gated by its reset synchroniser one edge before the
+       logic enters reset (see S2).
+     - ``+test=resets``
+   * - S1
+     - A stalled thief leaves stolen entries waiting for its steal credit in
+       the slice's steal buffer. The buffer never empties, so no other thief
+       can be granted from that slice.
+     - serious
+     - Each port has a stolen buffer of 4. A thief is granted only when it is
+       empty and no steal of its own is in flight, so the steal buffer
+       drains without credits.
+     - ``+test=stalled_port``, model/murphi/rxq_messages.m
+   * - S2
+     - The readies were gated by the first synchroniser flop, which may be
+       metastable when the reset pin changes near an edge, so ``rx_ready``
+       or ``ring_in_ready`` could be read at an undefined level.
+     - serious
+     - The readies are gated by the second synchroniser flop, and the logic
+       is reset from a delay flop one edge later.
+     - ``+test=resets``, ``+test=reset_random``, sign-off crossing check
+   * - S3
+     - With one home entry per port, the credit for a second home descriptor
+       returns only after the first has left the port, so a pop made one
+       cycle after another takes 9 cycles against the bound of 7.
+     - serious
+     - Each port has a home buffer of 5, the length of the credit loop, so
+       pops back to back stream at one per cycle.
+     - ``+test=workload``, figure ``pop_latency_max``, ``+test=pop_limit``
+   * - S4
+     - A core reset just long enough for the synchroniser, the enables and
+       the pipelines (about 13 ``clk`` cycles) ended before the ring node had
+       seen it and withdrawn its crossing request, so the core side could
+       act on a stale request.
+     - serious
+     - The minimum ``rst_n`` length is 64 ``clk`` cycles, which covers the
+       ring node's reaction, and after a reset the core side waits to see
+       the request low.
+     - ``+test=ring_access``, ``+test=reset_random``
+
+Bench runs
+----------
+
+The testbench ``rxq_tb`` selects its run with ``+test=NAME``. This is the one
+list of the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - sustained ingress at one descriptor per cycle with pops and steals,
+       checked by the scoreboard, with the figures ``ingress_per_kcycle``,
+       ``pop_latency_max`` and ``steal_latency_max`` and the activity for
+       power
+   * - ``idle``
+     - no traffic with every ``core_steal`` high, the activity for idle
+       power
+   * - ``same_cycle``
+     - pop, grant and enqueue on one queue in one cycle, in every
+       combination
+   * - ``full_queue``
+     - queues filled to capacity under sustained ingress
+   * - ``stalled_port``
+     - one port stalled for hundreds of cycles beside busy ports of the same
+       slice, as a home port and as a thief
+   * - ``steal_storm``
+     - all work in one slice, many thieves and home pops pending
+   * - ``pop_limit``
+     - 15 and 16 outstanding pops, with and without a home transfer in the
+       same cycle
+   * - ``table_write``
+     - indirection-table writes during ingress and during an ingress stall
+   * - ``gated_wake``
+     - a pop, an enqueue and a grant into a gated slice from idle
+   * - ``resets``
+     - each reset alone and both together, in mid-traffic and at the
+       minimum length, with an access in the first cycle after each ends
+   * - ``reset_random``
+     - resets at the minimum length from a random start state, with ports
+       stalled and slices gated, and in each cycle of a ring crossing
+   * - ``ring_access``
+     - register reads and writes over the ring, including accesses in each
+       cycle around a core reset and a ring reset
+
+The two Murphi models, model/murphi/rxq_messages.m for the messages and
+model/murphi/rxq_queue_head.m for one queue head cycle by cycle, are run by
+``make model``. The project's own scripts are scripts/check_floorplan.py and
+the flat-timing, skew and idle-power scripts.

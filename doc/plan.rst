@@ -1,0 +1,739 @@
+Dykhtau-RXQ design specification
+================================
+
+Dykhtau-RXQ is the receive-queue dispatcher of one 400G port of the SmartNIC.
+It takes RPC descriptors from the reassembly block at one per cycle, keeps a
+queue for each of 32 host cores, and hands a descriptor to a core when the
+core pops it. A core with nothing to do steals from the longest queue of
+another core. The block is built in ASAP7 and runs on ``clk`` at 1.119 ns
+(893.7 MHz), with a register ring on ``ring_clk`` at 10 ns, asynchronous to
+``clk``. Everything that you can see at the ports and in the registers is
+given in the Dykhtau-RXQ interface, which is the contract that the RTL and the
+testbench are written from. This page gives the design behind that contract,
+the sizes and margins that follow from it, and the floorplan.
+
+Data flow
+---------
+
+A descriptor enters on the west edge. The steering unit in the top looks up
+the home core of its connection and appends it, along the south channel, to
+the home queue in one of four queue slices. When the home core pops, or when
+a thief is granted a steal, the descriptor leaves its slice on the slice's
+lane, crosses the allocator's crossbar and waits in the core's port buffer
+until the core takes it on the north edge. Pops and steal requests come in on
+the north edge and travel the other way. The ring node on the east edge
+reads and writes the indirection table and the counters.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``rxq``
+     - top
+     - steering unit, indirection table, ring node, steal counters,
+       reset synchronisers, clock trunk
+   * - ``rxq_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - eight queues with their SRAMs and prefetch flops, head logic, lane
+       arbiter, steal buffer, home credits
+   * - ``rxq_alloc``
+     - ``u_alloc``
+     - pop counters, steal ranking and grants, crossbar, 32 port buffers
+
+Each partition is hardened once and placed as a block. They take no
+parameter override, and the four slices are identical. A slice does not know
+its position, since the allocator knows which lane a descriptor came in on.
+The parameter that moves the size most is ``PREFETCH_DEPTH`` in
+``rxq_pkg``, the number of entries of each queue held in flops. It is 6, may
+be set between 5 and 8 after the first synthesis, and does not change
+throughput.
+
+Units and pipelines
+-------------------
+
+A cycle *n* is the interval after rising edge *n* of ``clk``. Every partition
+output is driven from a flop. The grant is the one partition input that feeds
+logic before a flop, because it is resolved in the slice in the cycle in
+which it arrives.
+
+Steering
+~~~~~~~~
+
+The steering unit has three stages. Edge 1 registers an accepted descriptor.
+Edge 2 registers the indirection-table entry, read with the index that
+folds the connection to 7 bits. The table is read once per descriptor and a
+stall holds the result, so a table write never reaches a descriptor that was
+accepted before it. Edge 3 registers the enqueue: ``enq_valid`` for slice
+*c* / 8 only, ``enq_queue`` = *c* mod 8 and ``enq_data``. These run east along
+the south channel to every slice. The wake of that slice, ``enq_wake``, is
+registered at edge 2, so it is high in the cycle before the enqueue.
+
+A descriptor whose queue shows no space waits in the third stage, the stages
+behind it hold, and ``rx_ready`` falls. ``rx_ready`` is a register and falls
+one cycle after the hold begins, so the first stage has a second entry for
+the descriptor accepted meanwhile.
+
+Queue slice
+~~~~~~~~~~~
+
+Slice *s* holds the queues of cores 8\ *s* to 8\ *s* + 7 as local queues 0 to
+7. Each queue has 64 words of SRAM, one half of a ``fakeregfile_128x64``
+(local queues 2\ *m* and 2\ *m* + 1 share macro *m*), and keeps its oldest
+``PREFETCH_DEPTH`` entries in flops. An enqueue goes straight into the flops
+when the SRAM part is empty and the flops have room, and to the SRAM tail
+otherwise. A refill reads the SRAM head and lands in the flops one cycle
+later. The two queues of a macro share its read port and take turns when both
+want a refill. A refill never reads a word that is written in the same cycle,
+because the macro's result is undefined in that case.
+
+Each queue keeps two run registers. The first counts the entries from entry
+0 on that carry the connection of entry 0, up to 4, and the second does the
+same from entry 1. A grant then needs only a select and an add. Each queue also
+counts its pending pops (0 to 15).
+
+The lane carries one descriptor per cycle from the slice lane flop, with its
+core number and a stolen flag. Each cycle the lane arbiter picks one local
+queue that has a pending pop, an entry and a home credit for its core, round
+robin from the queue after the last one served. A stolen entry needs no
+credit. When both the steal buffer and a pop can go, the lane alternates
+between them. The lane never holds.
+
+Queue head in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The head logic of a queue resolves a pop, a steal grant and an enqueue in
+one cycle, with the head pointer and the occupancy. The state at the start of
+the cycle decides. A pop that the lane arbiter picked takes entry 0. A grant
+takes the next *k* entries after any pop, where *k* is the run from entry 0,
+or from entry 1 when a pop is taken in the same cycle. An enqueue is appended
+behind the existing entries and can be taken from the next cycle. The head
+pointer and the occupancy move by *e* - *p* - *k* in the same cycle, where *e*
+and *p* are 0 or 1.
+
+.. list-table:: Head rules
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - Requests in one cycle
+     - Taken
+     - Occupancy
+     - Leaves the slice
+   * - pop
+     - entry 0
+     - -1
+     - entry 0 on the lane
+   * - grant
+     - entries 0 to *k* - 1
+     - -\ *k*
+     - in queue order, the first on the lane if it is free
+   * - pop and grant
+     - entry 0, then entries 1 to *k*
+     - -1 - *k*
+     - the popped entry first, then the stolen ones
+   * - enqueue into an empty queue, with a pop pending
+     - nothing in this cycle
+     - +1
+     - the new entry answers the pop from the next cycle
+   * - grant on a queue that holds nothing for it
+     - nothing (miss)
+     - unchanged, +1 with an enqueue
+     - nothing, the thief is ranked again
+   * - pop, grant and enqueue
+     - entry 0, entries 1 to *k*, append
+     - -\ *k*
+     - the popped entry first, then the stolen ones
+
+With ``PREFETCH_DEPTH`` of at least 5, a pop and a full steal take entries 0
+to 4, which all sit in flops. The slice answers every grant in the next cycle
+with ``result_hit`` and ``result_count``.
+
+Steal allocator
+~~~~~~~~~~~~~~~
+
+Edge 1 registers ``core_pop`` and ``core_steal`` in flops under the north
+pins. Each accepted pop goes on to its slice as ``pop[c]``. The allocator
+counts the outstanding pops of each core, from the pulse to the transfer of a
+home descriptor at the port, and drops a pop that would make a 16th. It
+reports the drop to the top on ``pop_drop``.
+
+Ranking takes three stages. Stage 1 registers the occupancies that the slices
+report and picks one waiting thief, round robin by core number. A thief is a
+core whose ``core_steal`` is high, whose stolen buffer is empty and which has
+no steal in flight. Stage 2 runs a tournament over the non-empty queues and
+keeps the three best of each slice with their indices. Stage 3 is the grant
+flop. It drops the thief's own queue, claimed queues and slices that cannot
+take a grant, and grants the highest queue left, the lower number winning a
+tie. At most one grant leaves per cycle, and none while every eligible peer
+queue is empty.
+
+A queue is claimed from its grant until its new occupancy reaches stage 1,
+which covers the three grants that follow it. A slice cannot take a grant
+while its ``steal_room`` is low or while a grant to it has no result yet. A
+slice that can take a grant therefore holds at most one claimed queue, and
+with the thief's own queue at most two candidates of a slice are passed
+over, so three per slice are enough. ``grant_wake`` is raised from stage 2
+for each slice that holds a candidate, because a wake too many costs one
+cycle of clock and a missing one loses the grant. A thief whose grant missed
+is ranked again. A hit is reported to the top on ``steal_hit_valid``,
+``steal_hit_core`` and ``steal_hit_count`` for the steal counters. The
+ranking is clocked only while a thief waits and some slice is busy.
+
+The crossbar takes each lane across the full width of the allocator to the
+port buffers. Lane *s* writes the home buffer of the eight cores of slice *s*
+and the stolen buffer of any core. ``core_ready[c]`` acts on the port buffer
+in its own cycle.
+
+Ring node
+~~~~~~~~~
+
+The ring node sits in the east column of the top on ``ring_clk``. It serves a
+read or write whose node field equals ``ring_node_id`` and passes every other
+flit on one cycle later. A request for the table, the counters or
+``pop_error`` crosses to the core domain by a four-phase handshake. The ring
+side raises the request with address and data held. The core side
+synchronises it, makes the access, and raises the acknowledge with the read
+data held. The ring side takes the data and lowers the request, and the core
+side then lowers the acknowledge. The register map and the responses are in
+the Dykhtau-RXQ interface, section Ring node.
+
+Latencies
+~~~~~~~~~
+
+The two latency bounds are 7 cycles for a pop and 10 for a steal, with no
+older request competing for the same lane or grant slot. The tables count
+the edges that a request passes. The request is high in cycle 0.
+
+.. list-table:: Pop with work queued and the port ready
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Flop
+     - Work in the cycle before the edge
+   * - 1
+     - allocator input flop
+     - ``core_pop[c]`` from the pin
+   * - 2
+     - slice pop flop (free-running)
+     - pop counted, crosses to the slice
+   * - 3
+     - slice lane flop
+     - lane arbiter and head logic take entry 0
+   * - 4
+     - allocator lane flop
+     - lane crosses the joint
+   * - 5
+     - home buffer of port *c*
+     - crossbar, ``core_valid[c]`` high in cycle 5
+
+A pop takes 5 cycles, or 6 when the lane alternates with the steal buffer.
+
+.. list-table:: Steal from the request to the first descriptor
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Flop
+     - Work in the cycle before the edge
+   * - 1
+     - allocator input flop
+     - ``core_steal[c]`` from the pin
+   * - 2
+     - ranking stage 1
+     - thief pick, occupancies registered
+   * - 3
+     - ranking stage 2
+     - tournament, ``grant_wake`` high in cycle 3
+   * - 4
+     - grant flop
+     - final pick, ``grant_valid`` high in cycle 4
+   * - 5
+     - slice lane flop
+     - head logic resolves the grant
+   * - 6
+     - allocator lane flop
+     - lane crosses the joint
+   * - 7
+     - stolen buffer of port *c*
+     - crossbar, ``core_valid[c]`` high in cycle 7
+
+A steal takes 7 cycles. One cycle of each bound is kept for a pipeline stage
+on the crossbar, should placement need one. That stage would make the pop 6
+or 7 and the steal 8, and would lengthen the home-credit loop (see Home
+buffer depth).
+
+Credits and port buffers
+------------------------
+
+Each core port has a home buffer of ``HOME_DEPTH`` = 5 entries and a stolen
+buffer of ``STOLEN_DEPTH`` = 4 entries, each a FIFO of 64-bit descriptors
+behind its own clock gate. When both hold a descriptor the port offers them
+alternately. ``core_data`` allows only a two-input selection after its
+registers, so each buffer presents its oldest entry in a register of its
+own.
+
+Home descriptors move on credits. The slice holds 5 home credits for each of
+its eight cores and spends one when a home descriptor enters its lane flop.
+When the descriptor leaves the port, the allocator sets ``home_credit[c]``
+from a flop for one cycle, and the slice captures it in a free-running flop
+and adds the credit back. A stalled port therefore keeps at most five of its
+own descriptors in flight and never holds the lane, so the other cores of
+its slice go on at full rate.
+
+Stolen descriptors need no credit. A thief is granted only when its stolen
+buffer is empty and no steal of its own is in flight, and a steal takes at
+most four descriptors, so they always find room at the port. The slice's
+steal buffer therefore drains whatever the thief's port does, and one stalled
+thief never stops other thieves from stealing from that slice.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+``clk`` enters at the south pin and ``ring_clk`` on the east edge. In mode
+``func`` they run at 1.119 ns and 10 ns. In mode ``shift`` both run at 10 ns
+with ``scan_en`` high. The ``clk`` tree is balanced from the pin to the top's
+flops and to the clock pins of the five partitions, allowing for each
+partition's insertion delay from its timing model. Skew between any two
+``clk`` registers, across all levels, is held to 100 ps, and to 30 ps between
+registers of the allocator and of a slice that talk to each other. Between
+the domains only the handshake's request and acknowledge and the core's reset
+state pass, each through ``rxq_sync``. The data that they qualify is held
+stable while it is read.
+
+Resets
+~~~~~~
+
+Both resets are asynchronous at the pins, active low, and synchronised in
+their own domains by ``rxq_reset_sync``: two synchroniser flops, then one
+delay flop. The second synchroniser flop gates the ready outputs of its
+domain (``rx_ready`` or ``ring_in_ready``), and the delay flop resets the top's
+logic one edge later. Each partition registers the top's reset once more on
+its own free-running clock. So a ready never comes from a flop that may be
+metastable, and no port accepts a transfer while the logic behind it is in
+reset. All logic uses synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+The synchronised reset is ORed into every root and leaf clock-gate enable
+after the enable's own flop, so that a reset opens every gate on the edge
+after it arrives and reaches every flop.
+
+A core reset alone clears the steering pipeline, every queue's pointers,
+occupancy, runs and pending pops, every steal buffer and lane, the ranking,
+claims and pop counters, and every port buffer. It restores 5 home credits
+for each core, reloads the table with entry *i* = *i* mod 32, and clears the
+steal counters and ``pop_error``. The SRAM contents are left as they are and
+are never read before they are written again. The ring node is not reset.
+While the core domain is in reset it answers every core-register request
+with status 1 and withdraws a request that is crossing. After the core reset
+ends, the core side of the crossing takes no request until it has seen the
+request low.
+
+A ring reset alone clears the ring node and abandons a crossing. The core
+domain goes on with its traffic, and a write that has already taken effect
+stays. After its reset the ring side raises no new request until it has seen
+the acknowledge low.
+
+The minimum lengths are given in the Dykhtau-RXQ interface, section Resets.
+They follow from the sums below, in which every term is taken at its longest. One
+``ring_clk`` cycle is 8.94 ``clk`` cycles.
+
+.. list-table:: Minimum length of ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk`` cycles
+   * - pin to the first synchroniser edge
+     - 1
+   * - synchroniser
+     - 2
+   * - delay flop, the top's logic enters reset
+     - 1
+   * - partition reset register
+     - 1
+   * - clock-gate enable
+     - 1
+   * - longest pipeline, request to port buffer
+     - 7
+   * - ring node sees the core reset, three ``ring_clk`` cycles
+     - 26.8
+   * - ring node withdraws its request, one ``ring_clk`` cycle
+     - 8.9
+   * - core side sees the request low, alignment and synchroniser
+     - 3
+   * - sum
+     - 51.7
+
+The minimum is 64 ``clk`` cycles with ``ring_clk`` running, which leaves 12
+cycles of margin. The sum is conservative, since the partitions clear while
+the ring node reacts. The longest pipeline is counted so that the reset is
+still applied when the last request accepted before it would have reached
+the port buffer. If ``ring_clk`` is stopped, the core side's wait for the
+request to fall keeps it from acting on a stale request.
+
+.. list-table:: Minimum length of ``ring_rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``ring_clk`` cycles
+   * - pin to the first synchroniser edge
+     - 1
+   * - synchroniser
+     - 2
+   * - delay flop, the ring node enters reset
+     - 1
+   * - clock-gate enable of the crossing registers
+     - 1
+   * - ring node pipeline, input and output flit registers
+     - 2
+   * - sum
+     - 7
+
+The minimum is 8 ``ring_clk`` cycles. The core side needs no part of it,
+because the ring side waits for the acknowledge to fall after its reset.
+
+When ``rst_n`` rises, ``ready_allow`` follows after the pin alignment and the
+synchroniser, the top's logic one edge later, the partitions one edge after
+that, and ``rx_ready`` is set by the next edge, which gives the 6 cycles of
+the interface.
+
+Clock gating and the idle condition
+-----------------------------------
+
+Each partition gates its whole tree at its clock port with a root gate
+(``rxq_clock_gate``). Its enable is computed by a few free-running flops from
+the work that the partition holds, the work that is arriving and the grants
+in flight. Leaf gates cover each queue, each port buffer, the ranking
+pipeline, the steering stages and each register bank of the top. ``scan_en``
+drives the test enable of every gate.
+
+Every wake leads its work by at least one cycle, because the root gate
+passes only the edge after its enable rises.
+
+.. list-table:: Wakes
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Work
+     - Wake
+     - Lead time
+   * - enqueue into a slice
+     - ``enq_wake``, registered at steering edge 2
+     - one cycle before ``enq_valid``
+   * - grant into a slice
+     - ``grant_wake``, from ranking stage 2
+     - one cycle before ``grant_valid``
+   * - pop into a slice
+     - captured by a free-running flop in the slice
+     - one cycle before the head logic
+   * - home credit into a slice
+     - captured by a free-running flop in the slice
+     - one cycle before the lane arbiter
+   * - lane into the allocator
+     - ``busy`` of the slice, registered from its next state
+     - at least one cycle before ``lane_valid``
+   * - pop or steal into the allocator
+     - free-running input flops
+     - one cycle before the counters and the ranking
+
+The block is idle when no descriptor is offered, no pop arrives, every
+``core_steal`` is high as idle cores hold it, and every queue and buffer is
+empty. The ranking then stops, since no queue holds work. Only the top-level
+``clk`` trunk, the root-gate enable flops and the flops that capture inputs
+toggle, and the ring node passes the ring's flits on ``ring_clk``. Leaf gating
+alone would not do, because the clock trees are much of the idle power.
+
+Scan
+----
+
+Scan is full and multiplexed. There are 24 chains, and none crosses a level
+or mixes clock domains: chains 0 to 15 are the slices' (slice *s* holds 4\ *s*
+to 4\ *s* + 3), 16 to 19 the allocator's, 20 to 22 the top's ``clk`` flops and
+23 the top's ``ring_clk`` flops. The table of chains is in the Dykhtau-RXQ
+interface, section Scan chains. The partitions declare ``scan_en``,
+``scan_in[3:0]`` and ``scan_out[3:0]`` in RTL with the outputs tied low, and
+the chains are inserted after the floorplan and stitched by location after
+the first global placement. Flops inside ``rxq_sync`` and ``rxq_reset_sync``
+are kept out of every chain.
+
+The allocator's chains are much longer than the others. The port buffers
+alone put 18,432 flops into its four chains, about 4,600 each, against an
+estimated 1,000 in a slice chain, so the allocator sets the shift time.
+
+Floorplan
+---------
+
+The die is a rectangle of about 286 x 204 um (1.4:1). Cell counts, areas and
+the outline are set from the first synthesis and the routed areas, and the
+outline is frozen with the RTL. The figures below are the first estimate.
+
+.. list-table:: Regions (first estimate)
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Region
+     - Place
+     - Size
+   * - allocator
+     - north strip under the core pins, x = 24 to 256 um
+     - 232 x 26 um, 50% utilization
+   * - slices 0 to 3
+     - one row below the allocator, west to east, 6 um joint to the
+       allocator, 8 um channels between slices
+     - each 48 x 162 um, 54% utilization of cells and SRAMs
+   * - SRAMs
+     - in each slice, a column of four on its west edge, pins facing east
+     - 8.36 x 33.6 um each
+   * - steering
+     - top logic, west column next to the ``rx_`` pins
+     - 16 um wide
+   * - ring node and steal counters
+     - top logic, east column next to the ``ring_`` pins, west of the
+       east strip
+     - 12 um wide
+   * - south channel
+     - enqueue bus from the steering unit to every slice, scan ports
+     - 10 um high
+   * - east strip
+     - the last 5% of the die width
+     - 14.3 um wide, no partition, no north or south pin
+
+The allocator strip of this estimate is too small for the port buffers, as
+the section Port-buffer flops below shows.
+
+The macro pins lie on the west long edge of the LEF, so each macro is placed
+in orientation MY to turn them east toward the queue logic. The column lies
+flush with the slice's west edge and the macros are stacked with only their
+halo between them, so that no short rows are left beside them, since such
+rows get no well taps.
+
+.. list-table:: Top pin edges
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``core_valid``, ``core_data``, ``core_ready``, ``core_pop``,
+       ``core_steal``
+     - 2,176
+   * - west
+     - ``rx_valid``, ``rx_data``, ``rx_ready``
+     - 66
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``ring_node_id``
+     - 124
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``, with ``clk`` and ``rst_n`` at
+       the centre
+     - 51
+
+The 68 pins of core *c* form one group of 7.25 um on the north edge, the
+groups in core order from x = 24 um, so each core sits above its slice and
+pops travel straight down. The allocator's core pins lie on its north edge
+under the top's, on M3 and M5. Each slice's north pins face the matching
+allocator pins across the joint and are placed by one script. Slice pins on
+the north edge are the lane, occupancy, grant, grant wake, grant result,
+pops, steal room, busy and credit returns (160 in all), and on the south edge
+the enqueue, wake, space, scan, reset and ``clk``. The allocator's reports to
+the top leave at the east end of its south edge, toward the ring column, and
+its ``clk``, reset and scan pins sit above the channel between slices 1 and
+2, where the trunk rises from the south pin. Partitions route on M1 to M6 and
+the top on M1 to M7.
+
+Reduced outline
+~~~~~~~~~~~~~~~
+
+After the base revision signs off, the host DMA block takes the east strip,
+and the reduced outline is the same die 5% narrower (271.7 um for 286 um),
+with the same origin.
+The partition databases are reused unchanged and keep their places, as do
+the north, south and west pins and the power mesh. The east pins move west
+with the edge and keep their order, and the top's own logic is placed again.
+Nothing but the top's routing and the mesh lies in the strip from the first
+floorplan, so the reduced outline needs no change to any partition.
+
+Power grid and IR drop
+----------------------
+
+The static IR-drop limit of 3% of each rail is shared out between the levels,
+because their drops add. The top takes 2% (12.6 mV at 0.63 V) from the feed
+points to the partitions' pins and its own cells, and each partition 1% (6.3 mV) from its pins
+to its cells. The top's mesh is on M8 and M9 and is joined through M7 to the
+partitions' M6 straps, which are their supply pins. Each rail is assumed to be
+fed at M9 bump sites on a 40 um array, about 36 sites per rail over the die.
+
+Each SRAM is taken as 2 mW, so the four macros of a slice draw 8 mW
+(12.7 mA), which is more than its cells are expected to draw. Each slice
+grid is therefore densest over its macro column.
+
+Threshold voltages
+------------------
+
+LVT is used for the clock tree and the timing-critical flops. RVT goes
+wherever slack allows, which includes the table, the counters and the port
+buffer entries. SLVT is used only where slack needs it and is held to at most
+28% of the cells at each level and overall. In the slow library an SLVT gate
+leaks about six times its LVT twin and about 45 times its RVT twin (NAND2x1
+at SS 100 C is 46, 7.2 and 1.0 nW), so the leakage budget below, rather than
+the 28% ceiling, limits SLVT in practice.
+
+Idle power
+----------
+
+Standard-cell power in the idle condition must be at most 15% of that on the
+sustained workload, at SS 100 C and at TT. Leakage is the same in both runs
+and is held to 8% of full-load power at SS 100 C, which leaves 7% for the
+clock trunk, the enables and the input flops. Leakage is estimated from the
+first synthesis with the workload's activity. A scan flop at SS 100 C leaks
+about 25 nW in LVT and 3.7 nW in RVT, so the flops that make up most of the
+block must be RVT.
+
+Derived sizes and margins
+-------------------------
+
+Queue capacity
+~~~~~~~~~~~~~~
+
+A queue holds 64 + ``PREFETCH_DEPTH`` descriptors: the 64 SRAM words and the
+prefetch flops. ``enq_space[q]`` is a flop loaded from the occupancy after
+each update, so it falls at the edge of the append that makes 64. A pop and a
+full steal in one cycle take entries 0 to 4, so if you change
+``PREFETCH_DEPTH``, keep it at 5 or more.
+
+Enqueues in flight
+~~~~~~~~~~~~~~~~~~
+
+The steering unit may register the space bits once at its input, because
+they come from up to 200 um away along the south channel. With that register
+the third stage first holds at the second edge after the append that made 64,
+so two more enqueues to that queue can be issued, at the append's own edge
+and at the next. They take places 65 and 66. The smallest allowed capacity,
+69, leaves three places spare, and the planned 70 leaves four. Without the
+input register only one enqueue is in flight.
+
+Home buffer depth
+~~~~~~~~~~~~~~~~~
+
+A home credit is out for five edges, counted from the edge at which it is
+spent.
+
+.. list-table:: Home-credit loop
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - *t*
+     - descriptor enters the slice lane flop, credit spent
+   * - *t* + 1
+     - allocator lane flop
+   * - *t* + 2
+     - home buffer, ``core_valid[c]`` high
+   * - *t* + 3
+     - transfer at the port, credit flop sets ``home_credit[c]``
+   * - *t* + 4
+     - slice captures the credit
+   * - *t* + 5
+     - the credit loads the next descriptor
+
+Five credits, and so five home entries, let one home descriptor leave for
+each cycle. With a single entry a second pop made one cycle after the first
+would take 9 cycles. A crossbar stage makes the loop six edges long, so if you
+add one, raise ``HOME_DEPTH`` to 6.
+
+Stolen buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+A steal takes at most ``MAX_STEAL`` = 4 descriptors, and a thief is granted
+only with an empty stolen buffer and no steal in flight. Four entries hold
+any steal however long the port stalls, and they need no credit. A slice's
+steal buffer then empties within eight cycles, at one descriptor every
+second cycle while pops share the lane.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Registered paths between partitions
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 1,119
+   * - setup uncertainty
+     - -34
+   * - skew allowed between allocator and slice registers
+     - -30
+   * - OCV on the unshared clock paths at SS
+     - -40
+   * - left for the path
+     - 1,015
+   * - driving side of a registered path, 40%
+     - 406
+   * - receiving side of a registered path, 60%
+     - 609
+   * - grant in the allocator, 25%
+     - 254
+   * - grant in the slice, 75%
+     - 761
+
+The grant gets the smaller share in the allocator because it only leaves the
+grant flop there, while the slice resolves it in the head logic. The clock
+buffers of the fast library switch in about 0.58 of their slow-corner time
+(BUFx4 and BUFx12f in LVT), so OCV on the unshared clock paths is about 23 ps
+at FF. With the 30 ps of skew, which is not scaled, the ports need 53 ps, and
+each block holds 55 ps of hold margin at its ports. The 8 ps of hold
+uncertainty is applied on top by the constraints. Flat timing across the
+levels decides in the end.
+
+North-edge pins
+~~~~~~~~~~~~~~~
+
+Each core has 68 pins (64 data bits, valid, ready, pop and steal), which gives
+32 x 68 = 2,176 pins over the allocator's 232 um, or one pin every 106.6 nm.
+
+.. list-table:: Pin pitch over 232 um
+   :header-rows: 1
+   :widths: 16 18 16 26 24
+
+   * - Layer
+     - Track pitch
+     - Pins
+     - Pin pitch
+     - Length used
+   * - M3
+     - 36 nm
+     - 1,088
+     - every 5th track, 180 nm
+     - 195.8 um
+   * - M5
+     - 48 nm
+     - 1,088
+     - every 4th track, 192 nm
+     - 208.9 um
+
+On M3 alone, one pin on every third track would take 235 um, which does not
+fit. Split evenly, each core's 34 pins on M3 take 6.1 um and its 34
+on M5 take 6.5 um of its 7.25 um group.
+
+Port-buffer flops
+~~~~~~~~~~~~~~~~~
+
+The port buffers hold 32 ports x 9 entries x 64 bits = 18,432 flops. As
+SDFHx1 scan flops (0.3645 um2) they take 6,718 um2 before any selection
+logic, more than the 6,032 um2 of the first-estimate allocator strip. At 50%
+utilization they alone need 13,400 um2, or 58 um of height over 232 um, so
+the allocator strip, and with it the die height, grows from the first
+estimate when the first synthesis sets it. In LVT these flops would leak
+about 0.47 mW at SS 100 C, and in RVT about 0.07 mW.
