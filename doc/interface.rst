@@ -584,7 +584,8 @@ The slice keeps 5 home credits for each of its 8 cores. A home descriptor
 leaves on the lane only with a credit for its core; the credit comes back on
 ``home_credit`` when the descriptor leaves the port. Stolen descriptors need
 no credit, because a grant is only made to a thief whose stolen buffer has
-room for four. The lane carries one descriptor per cycle and never stalls.
+room for four. A grant that still finds the steal buffer holding entries is
+answered as a miss. The lane carries one descriptor per cycle and never stalls.
 Queues with a pending pop, entries and a credit are served round robin by
 local queue number, and the steal buffer alternates with them when both can
 go.
