@@ -160,9 +160,12 @@ of one connection are appended in the order they were accepted.
 ``rx_ready`` is low only while the queue addressed by a descriptor held in the
 steering pipeline has no space, and during a core reset (see Resets). A
 full queue therefore stalls ingress for every queue until it drains. Each
-queue holds 70 descriptors (64 SRAM words and 6 prefetch registers); the
-space signal falls when a queue holds 64, and the entries already in flight
-use the rest, so no accepted descriptor is ever lost.
+queue holds 70 descriptors (64 SRAM words and 6 prefetch registers). The
+space signal falls when a queue holds 64 descriptors, or when 61 of them are
+in its SRAM part (grants can drain the prefetch registers faster than the
+shared read port refills them), and the at most three entries already in
+flight use the rest, so no accepted descriptor is ever lost and no enqueue
+writes the SRAM word being read.
 
 After reset, and with no queue full, ``rx_ready`` stays high and the block
 accepts one descriptor in every cycle.
@@ -482,7 +485,8 @@ rxq_slice
      - out
      - 8
      - south
-     - bit q: local queue q holds fewer than 64 descriptors
+     - bit q: local queue q holds fewer than 64 descriptors and fewer than
+       61 in its SRAM part
    * - ``pop``
      - in
      - 8
