@@ -299,8 +299,12 @@ Counterexamples found
        long.
      - the space bit also falls when the SRAM part holds
        64 - 3 = 61 words, counting the word being read as free only from the
-       next cycle. The interface specification's rule (section Descriptor
-       ingress) must get this second condition.
+       next cycle. The interface specification (section Descriptor ingress)
+       carries this second condition, and the slice's space flop follows it.
+       Note that the RTL also gives the shared read port to the queue that is
+       written in the same cycle, a rule this model does not have. With that
+       rule the slice's own test peaked at 61 SRAM words even with the space
+       bit on the occupancy alone, so the second condition is a margin there
      - full queue under sustained ingress while a thief takes four entries
        every few cycles and the queue sharing the macro refills, with the
        scoreboard checking every descriptor

@@ -8,6 +8,7 @@ module rxq_queue_occupancy
   input  logic                 enq_accept,
   input  logic                 pop_take,
   input  logic [MAX_STEAL:0]   take_count,
+  input  logic                 sram_nearly_full,
   output logic [OCC_WIDTH-1:0] occupancy,
   output logic                 space,
   output logic                 holds
@@ -52,13 +53,15 @@ module rxq_queue_occupancy
     end
   end
 
+  // Grants can empty the flops faster than the shared read port refills
+  // them, so the SRAM part can fill below the occupancy limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
       space     <= 1'b1;
     end else begin
       occupancy <= next_occupancy;
-      space     <= (next_occupancy < OCC_WIDTH'(QUEUE_DEPTH));
+      space     <= (next_occupancy < OCC_WIDTH'(QUEUE_DEPTH)) & ~sram_nearly_full;
     end
   end
 

@@ -12,10 +12,16 @@ module rxq_queue_pair
   input  logic [1:0]                 flops_nearly_full,
   output logic [1:0]                 append_valid,
   output logic [1:0][DESC_WIDTH-1:0] append_data,
+  output logic [1:0]                 sram_nearly_full,
   output logic                       refill_active
 );
 
   localparam int POINTER_WIDTH = RAM_ADDR_WIDTH - 1;
+
+  // The steering unit still delivers up to three enqueues after the space
+  // bit falls, so the SRAM part stops taking new work three words early.
+  localparam int ENQ_IN_FLIGHT = 3;
+  localparam int SRAM_LIMIT    = QUEUE_DEPTH - ENQ_IN_FLIGHT;
 
   // words held in the SRAM part
   logic [1:0][OCC_WIDTH-1:0]     stored;
@@ -30,6 +36,13 @@ module rxq_queue_pair
   logic [1:0]                    read_want;
   logic [1:0]                    read;
   logic [DESC_WIDTH-1:0]         read_data;
+  logic [1:0][OCC_WIDTH-1:0]     next_stored;
+
+  // macro ports
+  logic                          ram_read;
+  logic [RAM_ADDR_WIDTH-1:0]     ram_read_address;
+  logic                          ram_write;
+  logic [RAM_ADDR_WIDTH-1:0]     ram_write_address;
 
   // route each enqueue to the flops or the SRAM tail
   always_comb begin
@@ -48,15 +61,33 @@ module rxq_queue_pair
   assign read[0] = read_want[0] & (~read_want[1] | enq_here[0] | (~enq_here[1] & ~turn));
   assign read[1] = read_want[1] & ~read[0];
 
+  assign ram_read          = read[0] | read[1];
+  assign ram_read_address  = {read[1], read[1] ? read_pointer[1] : read_pointer[0]};
+  assign ram_write         = write[0] | write[1];
+  assign ram_write_address = {enq_select, enq_select ? write_pointer[1] : write_pointer[0]};
+
   rxq_queue_ram u_ram (
     .clk     (clk),
-    .rd_en   (read[0] | read[1]),
-    .rd_addr ({read[1], read[1] ? read_pointer[1] : read_pointer[0]}),
+    .rd_en   (ram_read),
+    .rd_addr (ram_read_address),
     .rd_data (read_data),
-    .wr_en   (write[0] | write[1]),
-    .wr_addr ({enq_select, enq_select ? write_pointer[1] : write_pointer[0]}),
+    .wr_en   (ram_write),
+    .wr_addr (ram_write_address),
     .wr_data (enq_data)
   );
+
+  // count words after this cycle
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      next_stored[q] = stored[q];
+      if (write[q] && !read[q]) begin
+        next_stored[q] = stored[q] + 1'b1;
+      end else if (!write[q] && read[q]) begin
+        next_stored[q] = stored[q] - 1'b1;
+      end
+      sram_nearly_full[q] = (next_stored[q] >= OCC_WIDTH'(SRAM_LIMIT));
+    end
+  end
 
   // update pointers and counts
   always_ff @(posedge clk) begin
@@ -67,12 +98,8 @@ module rxq_queue_pair
       in_flight     <= '0;
       turn          <= 1'b0;
     end else begin
+      stored <= next_stored;
       for (int q = 0; q < 2; q++) begin
-        if (write[q] && !read[q]) begin
-          stored[q] <= stored[q] + 1'b1;
-        end else if (!write[q] && read[q]) begin
-          stored[q] <= stored[q] - 1'b1;
-        end
         if (read[q]) begin
           read_pointer[q] <= read_pointer[q] + 1'b1;
         end
@@ -100,6 +127,11 @@ module rxq_queue_pair
   // check the SRAM part never overflows
   for (genvar q = 0; q < 2; q++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !(write[q] && !read[q] && stored[q] == OCC_WIDTH'(QUEUE_DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n) stored[q] <= OCC_WIDTH'(QUEUE_DEPTH));
   end
+
+  // The macro returns an undefined word when one address is read and
+  // written in the same cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) !(ram_read && ram_write && ram_read_address == ram_write_address));
 
 endmodule

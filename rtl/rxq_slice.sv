@@ -63,6 +63,7 @@ module rxq_slice
   logic [QUEUES-1:0][MAX_STEAL-1:0][DESC_WIDTH-1:0] steal_data;
   logic [QUEUES-1:0][MAX_STEAL:0]                take_count;
   logic [QUEUES-1:0][MAX_STEAL:1]                steal_take;
+  logic [QUEUES-1:0]                             sram_nearly_full;
   logic [PAIRS-1:0]                              refill_active;
   logic [QUEUES-1:0]                             holds;
 
@@ -150,6 +151,7 @@ module rxq_slice
       .flops_nearly_full (flops_nearly_full[2*m+1:2*m]),
       .append_valid      (append_valid[2*m+1:2*m]),
       .append_data       (append_data[2*m+1:2*m]),
+      .sram_nearly_full  (sram_nearly_full[2*m+1:2*m]),
       .refill_active     (refill_active[m])
     );
   end
@@ -174,14 +176,15 @@ module rxq_slice
     );
 
     rxq_queue_occupancy u_occupancy (
-      .clk        (clk_gated),
-      .rst_n      (reset_n),
-      .enq_accept (enq_accept[q]),
-      .pop_take   (pop_take[q]),
-      .take_count (take_count[q]),
-      .occupancy  (occupancy[OCC_WIDTH*q+:OCC_WIDTH]),
-      .space      (enq_space[q]),
-      .holds      (holds[q])
+      .clk              (clk_gated),
+      .rst_n            (reset_n),
+      .enq_accept       (enq_accept[q]),
+      .pop_take         (pop_take[q]),
+      .take_count       (take_count[q]),
+      .sram_nearly_full (sram_nearly_full[q]),
+      .occupancy        (occupancy[OCC_WIDTH*q+:OCC_WIDTH]),
+      .space            (enq_space[q]),
+      .holds            (holds[q])
     );
 
     assign steal_take[q] = take_count[q][MAX_STEAL:1];
