@@ -1,0 +1,117 @@
+# Floorplan geometry
+
+# Sizes and places in x are multiples of 0.432 um, which the site (0.054)
+# and the M3 and M5 track pitches (0.036, 0.048) divide, so that the tracks
+# of every level line up and the joint nets run straight. Heights are whole
+# rows of 0.27 um.
+namespace eval geometry {
+  # Partition outlines, from the synthesized area with every flop swapped
+  # for its scan twin, taps and SRAMs included: 54 % for the slice and 50 %
+  # for the allocator. The slice is made wider than first planned, to keep
+  # the die near 1.4:1 with the allocator's port buffers, and just tall
+  # enough for its column of four SRAMs.
+  variable slice_width  55.296
+  variable slice_height 141.750
+  variable alloc_width  260.496
+  variable alloc_height 78.030
+
+  # The slice's SRAM column with its halo, kept free of slice pins because
+  # the SRAMs block M1 to M4 right up to the core's edge.
+  variable ram_column 10.800
+
+  # core inset of a partition
+  variable part_inset_x 0.432
+  variable part_inset_y 0.540
+
+  # top plan, west to east and south to north
+  variable south_channel 10.260
+  variable slice_channel 8.208
+  variable joint 6.210
+  variable north_gap 1.350
+  variable alloc_x 24.192
+  variable slice_x0 31.536
+  variable slice_y $south_channel
+  variable alloc_y [expr {$slice_y + $slice_height + $joint}]
+
+  # Top outline, 1.35:1. The ring column east of slice 3 ends 1.08 um short
+  # of the east strip, the last 5 % of the width.
+  variable die_width  319.680
+  variable die_height [expr {$alloc_y + $alloc_height + $north_gap}]
+  variable reduced_width [expr {0.95 * $die_width}]
+
+  # The reduced outline keeps the origin and loses the east strip.
+  if {[info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) eq "reduced"} {
+    set die_width $reduced_width
+  }
+
+  # partition power straps, shared by the grids and the pin scripts
+  variable strap_m5_width 0.120
+  variable strap_m5_spacing 0.072
+  variable strap_m5_pitch 5.400
+  variable strap_m5_offset 0.300
+}
+
+# Lower left corner of slice s in the top.
+proc geometry::slice_origin {s} {
+  variable slice_x0
+  variable slice_width
+  variable slice_channel
+  variable slice_y
+  return [list [format %.3f [expr {$slice_x0 + $s * ($slice_width + $slice_channel)}]] [format %.3f $slice_y]]
+}
+
+proc geometry::alloc_origin {} {
+  variable alloc_x
+  variable alloc_y
+  return [list $alloc_x $alloc_y]
+}
+
+# Die and core boxes of a level, as the flow's DIE_AREA and CORE_AREA want them.
+proc geometry::areas {level} {
+  variable part_inset_x
+  variable part_inset_y
+  switch $level {
+    rxq_slice {
+      variable slice_width
+      variable slice_height
+      set width $slice_width
+      set height $slice_height
+      set core [list $part_inset_x $part_inset_y \
+        [expr {$width - $part_inset_x}] [expr {$height - $part_inset_y}]]
+    }
+    rxq_alloc {
+      variable alloc_width
+      variable alloc_height
+      set width $alloc_width
+      set height $alloc_height
+      set core [list $part_inset_x $part_inset_y \
+        [expr {$width - $part_inset_x}] [expr {$height - $part_inset_y}]]
+    }
+    rxq {
+      variable die_width
+      variable die_height
+      variable alloc_y
+      variable alloc_height
+      set width $die_width
+      set height $die_height
+      # The core ends at the allocator's north edge, so the gap above it
+      # holds only the wires from the core pins down to the allocator, and
+      # short of the east strip, so the top's logic fits the reduced outline.
+      variable reduced_width
+      set core [list 1.080 1.080 [expr {$reduced_width - 1.080}] [expr {$alloc_y + $alloc_height}]]
+    }
+  }
+  set die [list 0 0 $width $height]
+  return [list [join [lmap v $die {format %.3f $v}]] [join [lmap v $core {format %.3f $v}]]]
+}
+
+# Print DIE_AREA or CORE_AREA of a level for make, or the partition origins.
+if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
+  lassign $argv level what
+  if {$level eq "origins"} {
+    puts [concat {*}[lmap s {0 1 2 3} {geometry::slice_origin $s}] [geometry::alloc_origin]]
+  } else {
+    lassign [geometry::areas $level] die core
+    puts [expr {$what eq "die" ? $die : $core}]
+  }
+}

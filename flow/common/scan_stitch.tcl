@@ -1,0 +1,86 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Sort the scan flops into their clock domains. SCAN_CHAINS pairs each clock
+# with the chain numbers that its flops fill.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set domains [dict keys $::env(SCAN_CHAINS)]
+set members [dict create]
+foreach inst $flops {
+  set clock [lindex $domains 0]
+  if {[llength $domains] > 1} {
+    set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+    set clock [get_name [lindex $clocks 0]]
+  }
+  dict lappend members $clock $inst
+}
+
+proc flop_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc flop_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+# Cut each domain into vertical stripes of equal flop count, one a chain.
+# A chain runs north through the west half of its stripe and back south
+# through the east half, so it starts and ends at the south edge, where its
+# scan ports are.
+set total 0
+dict for {clock chains} $::env(SCAN_CHAINS) {
+  if {![dict exists $members $clock]} {
+    utl::error FLW 921 "no scan flops on clock $clock"
+  }
+  set domain [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} [dict get $members $clock]]
+  set count [llength $domain]
+  set per_chain [expr {double($count) / [llength $chains]}]
+  set k 0
+  foreach chain $chains {
+    set stripe [lrange $domain [expr {round($k * $per_chain)}] [expr {round(($k + 1) * $per_chain) - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set north [lsort -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} [lrange $stripe 0 [expr {$half - 1}]]]
+    set south [lsort -command {apply {{a b} {expr {[flop_y $b] - [flop_y $a]}}}} [lrange $stripe $half end]]
+    set order [concat $north $south]
+
+    # Join scan_in to the first flop and each flop's output to the next.
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Drive scan_out from the last flop through a buffer, in place of the
+    # constant that the RTL ties it to.
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+
+    utl::info FLW 922 "chain $chain ($clock): [llength $order] flops"
+    incr total [llength $order]
+    incr k
+  }
+}
+utl::info FLW 923 "scan stitch: $total flops in [llength [concat {*}[dict values $::env(SCAN_CHAINS)]]] chains"

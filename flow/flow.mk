@@ -1,0 +1,107 @@
+# Layout flow
+
+FLOW_LEVELS := rxq_slice rxq_alloc rxq
+FLOW_DIR    := $(CURDIR)/flow
+PNR_DIR     := $(abspath $(or $(BUILD),build))/pnr
+SYNTH_DIR   := $(abspath $(or $(BUILD),build))/synth
+FLOW_HOME   ?= /opt/orfs/flow
+
+# inputs of a level
+netlist_of = $(or $(NETLIST_$(1)),$(SYNTH_DIR)/$(1)/netlist.v)
+sdc_of     = $(or $(SDC_$(1)),$(CURDIR)/constraints/$(1).sdc)
+results_of = $(PNR_DIR)/$(1)/results/asap7/$(1)/$(call variant_of,$(1))
+
+# The top has two outlines: base, and reduced by the east strip.
+TOP_OUTLINE ?= base
+variant_of = $(if $(filter rxq,$(1)),$(TOP_OUTLINE),base)
+
+# Keep DFFHQx4 out, because it has no scan twin, and let repair size the
+# scan flops and clock gates, which the platform's own list bars.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+FLOW_THREADS ?= 4
+
+# Run the flow's make on one level. The netlist and constraints come from
+# outside the flow, so its make is told never to rebuild them, and this one
+# reads them in again when they change.
+define run_flow
+	mkdir -p $(PNR_DIR)/$(1)
+	cd $(PNR_DIR)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
+	  PROJECT_DIR=$(CURDIR) FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) \
+	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  FLOW_VARIANT=$(call variant_of,$(1)) TOP_OUTLINE=$(TOP_OUTLINE) \
+	  $(PNR_FLOW_VARS) \
+	  -o $(call results_of,$(1))/1_2_yosys.v -o $(call results_of,$(1))/1_2_yosys.sdc \
+	  $(2)
+endef
+
+# Settings of the floorplan and of the placement. A change to the first
+# starts the level again from its netlist, one to the second from its
+# floorplan.
+floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+  $(addprefix $(FLOW_DIR)/common/,geometry.tcl joint.tcl scan_swap.tcl tapcell.tcl partition_grid.tcl floorplan_done.tcl)
+placement_settings = $(addprefix $(FLOW_DIR)/common/,scan_stitch.tcl placement_repair.tcl placement_finish.tcl)
+
+define level_rules
+# Copy the netlist and constraints into the run, as the flow's synthesis would.
+$(call results_of,$(1))/1_2_yosys.v: $(call netlist_of,$(1)) $(call floorplan_settings,$(1))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(call results_of,$(1))/1_2_yosys.sdc: $(call sdc_of,$(1))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# Read them into the first database, with the partition views at the top.
+$(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call results_of,$(1))/1_2_yosys.sdc $(PNR_FLOW_DEPS) \
+  $(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)
+	$(call run_flow,$(1),do-1_synth)
+
+# Place again from the floorplan when a placement setting changes.
+$(call results_of,$(1))/placement.stamp: $(call placement_settings,$(1))
+	if [ -f $(call results_of,$(1))/2_floorplan.odb ]; then touch $(call results_of,$(1))/2_floorplan.odb; fi
+	touch $$@
+
+.PHONY: floorplan-$(1) place-$(1) image-$(1)
+floorplan-$(1): $(call results_of,$(1))/1_synth.odb
+	$(call run_flow,$(1),floorplan)
+
+place-$(1): floorplan-$(1) $(call results_of,$(1))/placement.stamp
+	$(call run_flow,$(1),place)
+
+# Draw the placed level from its DEF, since only the open tool draws, and
+# shrink the picture to under 800 pixels a side.
+image-$(1):
+	mkdir -p doc/images
+	cd $(PNR_DIR)/$(1) && IMAGE_DEF=$(call results_of,$(1))/3_place.def \
+	  IMAGE_FILE=$(CURDIR)/doc/images/$(1)_placed.png \
+	  IMAGE_LEFS='$(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl
+	magick doc/images/$(1)_placed.png -resize '800x800>' -colors 48 doc/images/$(1)_placed.png
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Write each partition's abstract and timing views from its placement, one
+# corner in a session, so that the fast view keeps its own delays.
+PARTITION_STAGE ?= 3_place
+
+define view_rules
+$(call results_of,$(1))/$(1).lef: $(call results_of,$(1))/$(PARTITION_STAGE).odb $(FLOW_DIR)/common/write_views.tcl
+	$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow PARTITION_STAGE=$(PARTITION_STAGE) CORNERS=slow)
+	$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast PARTITION_STAGE=$(PARTITION_STAGE) CORNERS=fast)
+endef
+
+$(foreach level,rxq_slice rxq_alloc,$(eval $(call view_rules,$(level))))
+
+.PHONY: partition-views
+partition-views: $(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef
+
+# Hold the placed levels to the floorplan and scan targets. Every level's
+# settings are checked, and the placement of each level named here.
+CHECK_LEVELS ?= rxq_slice
+
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py --pnr $(PNR_DIR) --flow $(FLOW_DIR) --outline $(TOP_OUTLINE) $(CHECK_LEVELS)

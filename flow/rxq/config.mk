@@ -1,0 +1,56 @@
+# Top layout
+
+export DESIGN_NAME = rxq
+export PLATFORM    = asap7
+
+# inputs
+export RESULTS_NETLIST = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)/1_2_yosys.v
+export VERILOG_FILES   = $(RESULTS_NETLIST)
+export SDC_FILE        = $(WORK_HOME)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)/1_2_yosys.sdc
+
+# partition views, written from each partition's placement
+PARTITION_RESULTS = $(PNR_DIR)/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(call PARTITION_RESULTS,rxq_slice)/rxq_slice.lef \
+                         $(call PARTITION_RESULTS,rxq_alloc)/rxq_alloc.lef
+SLOW_VIEWS = $(call PARTITION_RESULTS,rxq_slice)/rxq_slice_slow.lib \
+             $(call PARTITION_RESULTS,rxq_alloc)/rxq_alloc_slow.lib
+FAST_VIEWS = $(call PARTITION_RESULTS,rxq_slice)/rxq_slice_fast.lib \
+             $(call PARTITION_RESULTS,rxq_alloc)/rxq_alloc_fast.lib
+
+# corners and cells
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export ADDITIONAL_LIBS = $(SLOW_VIEWS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+
+# floorplan
+export DIE_AREA            = $(shell tclsh $(FLOW_DIR)/common/geometry.tcl $(DESIGN_NAME) die)
+export CORE_AREA           = $(shell tclsh $(FLOW_DIR)/common/geometry.tcl $(DESIGN_NAME) core)
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rxq/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/rxq/pins.tcl
+export MACRO_PLACE_HALO    = 1.0 1.08
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/rxq/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/common/floorplan_done.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rxq/upper_layers.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# The allocator's flops drive the core ports across the north gap, where no
+# rows are, so a port buffer would sit far from both ends.
+export DONT_BUFFER_PORTS     = 1
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS           = clk {20 21 22} ring_clk {23}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
