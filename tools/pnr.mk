@@ -1,0 +1,8 @@
+# Place and route tool
+
+PNR_EXE ?= $(shell command -v laypnr)
+
+# Run the layout flow on the router, with its timing aimed at sign-off from
+# the first database on.
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) POST_SYNTH_TCL=$(CURDIR)/tools/hooks/signoff_aim.tcl
+PNR_FLOW_DEPS = $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/hooks/signoff_aim.tcl
