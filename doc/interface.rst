@@ -316,8 +316,10 @@ taken off the ring and its response is sent downstream in its place, with op
 3, the request's tag, this node's number, the address, and the read data (0
 for writes and errors). Every other flit, responses and idle flits included,
 passes on unchanged one cycle after it is accepted. The node serves one
-request at a time; a second request for it waits at the input, with
-``ring_in_ready`` low, until the first has been answered. A waiting response
+request at a time. A second request for it is taken into the node's input
+register and waits there, with ``ring_in_ready`` low, until the first has
+been answered, so at most two requests for the node are accepted before the
+first response leaves. Flits behind a waiting request wait too. A waiting response
 goes out ahead of passing flits.
 
 A request to the core domain crosses by a four-phase request and acknowledge
