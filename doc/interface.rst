@@ -317,9 +317,10 @@ taken off the ring and its response is sent downstream in its place, with op
 for writes and errors). Every other flit, responses and idle flits included,
 passes on unchanged one cycle after it is accepted. The node serves one
 request at a time. A second request for it is taken into the node's input
-register and waits there, with ``ring_in_ready`` low, until the first has
-been answered, so at most two requests for the node are accepted before the
-first response leaves. Flits behind a waiting request wait too. A waiting response
+register and waits there, with ``ring_in_ready`` low, until the response to
+the first is offered downstream. So besides a response being offered, at most
+two requests for the node are held in it. Flits behind a waiting request wait
+too. A waiting response
 goes out ahead of passing flits.
 
 A request to the core domain crosses by a four-phase request and acknowledge
