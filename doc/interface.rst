@@ -211,7 +211,11 @@ high, no steal of its own is in flight and its stolen buffer is empty. A steal
 is in flight from the cycle its grant is made until its last descriptor has
 transferred at port *c*, or until the slice reports a miss.
 
-The allocator picks one waiting thief per cycle, round robin by core number,
+The allocator picks one waiting thief per cycle, round robin by core number.
+The round robin moves past a thief only when it is granted or has nothing it
+may steal, and a thief whose work lies only in claimed or full slices is
+picked again ahead of the thieves after it, so every waiting thief is granted
+within 31 other grants. It
 and grants it the peer queue with the highest occupancy as last reported,
 passing over the thief's own queue, queues already claimed by a grant in
 flight, empty queues, and slices whose steal buffer is not empty or whose

@@ -50,6 +50,7 @@ module rxq_alloc_rank
 
   // stage 2
   logic                           second_valid;
+  logic                           second_replay;
   logic [CORE_WIDTH-1:0]          second_thief;
   logic [OCC_WIDTH-1:0]           held_best [GROUPS];
   logic [1:0]                     held_best_index [GROUPS];
@@ -61,6 +62,7 @@ module rxq_alloc_rank
 
   // stage 3
   logic                           third_valid;
+  logic                           third_replay;
   logic [CORE_WIDTH-1:0]          third_thief;
   logic [OCC_WIDTH-1:0]           offer [NUM_SLICES];
   logic [LOCAL_WIDTH-1:0]         offer_index [NUM_SLICES];
@@ -72,8 +74,11 @@ module rxq_alloc_rank
   logic [OCC_WIDTH-1:0]           high_pair_best;
   logic [NUM_SLICES-1:0]          winner;
   logic                           found;
+  logic                           offered;
   logic                           still_stealing;
   logic                           grant;
+  logic                           missed;
+  logic                           advance;
 
   // Gate the ranking clock
   assign active      = pick_valid
@@ -146,13 +151,15 @@ module rxq_alloc_rank
 
   // Stage 1: pick a thief
   rxq_alloc_thief u_thief (
-    .clk        (rank_clk),
-    .reset      (reset),
-    .waiting    (waiting),
-    .work       (work),
-    .pick_valid (pick_valid),
-    .pick       (pick),
-    .pick_index (pick_index)
+    .clk           (rank_clk),
+    .reset         (reset),
+    .waiting       (waiting),
+    .work          (work),
+    .advance       (advance),
+    .advance_index (third_thief),
+    .pick_valid    (pick_valid),
+    .pick          (pick),
+    .pick_index    (pick_index)
   );
 
   // Stage 1: sort pairs and merge them into groups of four
@@ -242,19 +249,30 @@ module rxq_alloc_rank
   assign winner[3] = ~low_pair_wins & ~high_pair_first;
 
   assign found          = (|open_offer[0]) | (|open_offer[1]) | (|open_offer[2]) | (|open_offer[3]);
+  assign offered        = (|offer[0]) | (|offer[1]) | (|offer[2]) | (|offer[3]);
   assign still_stealing = steal_request[third_thief];
-  assign grant          = third_valid & found & still_stealing;
+  assign grant          = third_valid & ~third_replay & found & still_stealing;
+
+  // Hold the thief pointer on a miss and replay the picks behind it
+  // A thief with work only in claimed or full slices is picked first again.
+  // The two younger picks are released unserved, so no later thief is
+  // granted ahead of it. A thief with nothing to steal, or no longer
+  // stealing, is passed over.
+  assign missed  = third_valid & ~third_replay & still_stealing & ~found & offered;
+  assign advance = third_valid & ~third_replay & ~missed;
 
   // Release a thief that got no grant
-  assign release_valid = third_valid & ~(found & still_stealing);
+  assign release_valid = third_valid & ~grant;
   assign release_thief = third_thief;
 
   // Advance the pipeline
   always_ff @(posedge rank_clk) begin
     if (reset) begin
       second_valid   <= 1'b0;
+      second_replay  <= 1'b0;
       second_thief   <= '0;
       third_valid    <= 1'b0;
+      third_replay   <= 1'b0;
       third_thief    <= '0;
       grant_wake     <= '0;
       grant_valid    <= '0;
@@ -266,8 +284,10 @@ module rxq_alloc_rank
     end
     else begin
       second_valid   <= pick_valid;
+      second_replay  <= missed;
       second_thief   <= pick_index;
       third_valid    <= second_valid;
+      third_replay   <= second_replay | missed;
       third_thief    <= second_thief;
       grant_wake     <= wake;
       grant_valid    <= winner & {NUM_SLICES{grant}};

@@ -7,20 +7,20 @@ module rxq_alloc_thief
   input  logic                  reset,
   input  logic [NUM_CORES-1:0]  waiting,
   input  logic                  work,
+  input  logic                  advance,
+  input  logic [CORE_WIDTH-1:0] advance_index,
   output logic                  pick_valid,
   output logic [NUM_CORES-1:0]  pick,
   output logic [CORE_WIDTH-1:0] pick_index
 );
 
   logic [NUM_CORES-1:0]   after_last;
-  logic [NUM_CORES-1:0]   after_pick;
+  logic [NUM_CORES-1:0]   after_advance;
   logic [2*NUM_CORES-1:0] candidates;
   logic [2*NUM_CORES-1:0] first;
-  logic [2*NUM_CORES-1:0] below;
   logic [CORE_WIDTH:0]    index;
-  logic                   wrapped;
 
-  // Search cores after the last pick, then all cores
+  // Search cores after the last grant, then all cores
   // The two halves form one search, so the masked half needs no test of its own.
   assign candidates = {waiting, waiting & after_last};
 
@@ -30,25 +30,33 @@ module rxq_alloc_thief
   ) u_first (
     .request (candidates),
     .first   (first),
-    .above   (below),
+    .above   (),
     .index   (index)
   );
 
-  assign wrapped    = index[CORE_WIDTH];
   assign pick_index = index[CORE_WIDTH-1:0];
-  assign after_pick = wrapped ? below[2*NUM_CORES-1:NUM_CORES] : below[NUM_CORES-1:0];
 
   // Pick only while some queue holds work
   assign pick_valid = work & (|waiting);
   assign pick       = (first[NUM_CORES-1:0] | first[2*NUM_CORES-1:NUM_CORES]) & {NUM_CORES{pick_valid}};
 
-  // Keep the cores above the pick as a mask
+  // Mask the cores above the thief that was served
+  always_comb begin
+    for (int core = 0; core < NUM_CORES; core++) begin
+      after_advance[core] = CORE_WIDTH'(core) > advance_index;
+    end
+  end
+
+  // Move on once a pick is granted or passed over
+  // A pick that misses for a claimed or full slice keeps the pointer, so the
+  // thief is picked first again. Moving at every pick would lock onto the
+  // grant period of a busy slice and serve the same few thieves.
   always_ff @(posedge clk) begin
     if (reset) begin
       after_last <= '0;
     end
-    else if (pick_valid) begin
-      after_last <= after_pick;
+    else if (advance) begin
+      after_last <= after_advance;
     end
   end
 

@@ -124,14 +124,26 @@ module rxq_queue_pair
 
   assign refill_active = |read_want | |in_flight;
 
+  // arm the checks in reset
+  // The flag starts low and only a reset sets it, so a random or unknown
+  // start state is never checked. The checks read its sampled value, because
+  // a disable condition would already see it set at the first reset edge.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the SRAM part never overflows
   for (genvar q = 0; q < 2; q++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(write[q] && !read[q] && stored[q] == OCC_WIDTH'(QUEUE_DEPTH)));
-    assert property (@(posedge clk) disable iff (!rst_n) stored[q] <= OCC_WIDTH'(QUEUE_DEPTH));
+    assert property (@(posedge clk) disable iff (!rst_n) checks_armed === 1'b1 |-> !(write[q] && !read[q] && stored[q] == OCC_WIDTH'(QUEUE_DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n) checks_armed === 1'b1 |-> stored[q] <= OCC_WIDTH'(QUEUE_DEPTH));
   end
 
   // The macro returns an undefined word when one address is read and
   // written in the same cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(ram_read && ram_write && ram_read_address == ram_write_address));
+  assert property (@(posedge clk) disable iff (!rst_n) checks_armed === 1'b1 |-> !(ram_read && ram_write && ram_read_address == ram_write_address));
 
 endmodule
