@@ -215,8 +215,7 @@ The allocator picks one waiting thief per cycle, round robin by core number.
 The round robin moves past a thief only when it is granted or has nothing it
 may steal, and a thief whose work lies only in claimed or full slices is
 picked again ahead of the thieves after it, so every waiting thief is granted
-within 31 other grants. It
-and grants it the peer queue with the highest occupancy as last reported,
+within 31 other grants. The allocator grants a thief the peer queue with the highest occupancy as last reported,
 passing over the thief's own queue, queues already claimed by a grant in
 flight, empty queues, and slices whose steal buffer is not empty or whose
 last grant has not been answered yet. Ties go to
