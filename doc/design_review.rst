@@ -26,7 +26,7 @@ last column names the run that must pass for each finding.
      - Pops, wakes and credit returns are captured by free-running flops
        ahead of the root gate. The grant's wake comes from ranking stage 2,
        and a grant in flight counts as work.
-     - ``+test=gated_wake``
+     - ``+test=idle``
    * - R2
      - Core 5 pops its 40-entry queue every cycle. Every grant on queue 5
        then misses because the pop takes the head, so a thief starves, and
@@ -34,7 +34,7 @@ last column names the run that must pass for each finding.
      - serious
      - The pop takes entry 0 and the grant entries 1 to *k* from a second
        run register, and the head moves by 1 + *k*.
-     - ``+test=same_cycle``, model/murphi/rxq_queue_head.m
+     - ``+test=head``, model/murphi/rxq_queue_head.m
    * - R3
      - Port 5 is stalled. A lane hold across the registered boundary comes a
        cycle late, so a descriptor in flight is overwritten, and the other
@@ -42,7 +42,7 @@ last column names the run that must pass for each finding.
      - serious
      - Home delivery runs on credits held in the slice, and a lane never
        holds.
-     - ``+test=stalled_port``
+     - ``+test=stall``
    * - R4
      - All work sits in slice 0 and 24 cores steal. A hit every three cycles
        adds four entries to the steal buffer, which drains one per cycle
@@ -51,7 +51,7 @@ last column names the run that must pass for each finding.
      - serious
      - A slice is granted only with room in its steal buffer, and the lane
        alternates between the steal buffer and pops.
-     - ``+test=steal_storm``
+     - ``+test=storm``
    * - R5
      - One enqueue bus with a 5-bit queue number reaches four identical
        slices, so a descriptor for queue 13 is written into queues 5, 13, 21
@@ -78,7 +78,7 @@ last column names the run that must pass for each finding.
      - The synchronised reset is ORed into every root and leaf enable, and
        the minimum reset length covers the synchroniser, the enables and
        the longest pipeline.
-     - ``+test=resets``, ``+test=reset_random``
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
    * - R8
      - Boundary budgets of 25% and 75% for the grant, and 40% and 60%
        elsewhere, use the whole period. Only the 34 ps of uncertainty is left
@@ -113,7 +113,7 @@ last column names the run that must pass for each finding.
      - minor
      - A queue is claimed from its grant until its new occupancy reaches the
        ranking input, and the last stage checks claims again.
-     - model/murphi/rxq_messages.m, ``+test=steal_storm``
+     - model/murphi/rxq_messages.m, ``+test=storm``
    * - M3
      - The allocator and the slices stack to 198 of 200 um, which leaves no
        room for the joint that 640 crossing nets need.
@@ -127,27 +127,27 @@ last column names the run that must pass for each finding.
      - minor
      - A pop is outstanding from its pulse to the transfer of a home
        descriptor at the port, and the allocator counts it.
-     - ``+test=pop_limit``
+     - ``+test=pops``
    * - M5
      - A single space bit cannot stop the enqueues already in flight, so a
        full queue would take a 65th and a 66th descriptor.
      - minor
      - The space bit falls at 64, and the queue holds 64 +
        ``PREFETCH_DEPTH`` descriptors.
-     - ``+test=full_queue``
+     - ``+test=full``
    * - M6
      - A descriptor stalled before the table read sees a table write that
        was made after it was accepted.
      - minor
      - The table is read once at acceptance and a stall holds the result.
-     - ``+test=table_write``
+     - ``+test=full``
    * - M7
      - ``rx_ready`` and ``ring_in_ready`` stay high for one edge after a
        reset asserts, so logic that is entering reset can accept a transfer.
      - minor
      - Each ready is gated by its reset synchroniser one edge before the
        logic enters reset (see S2).
-     - ``+test=resets``
+     - ``+test=reset_core``, ``+test=reset_both``
    * - S1
      - A stalled thief leaves stolen entries waiting for its steal credit in
        the slice's steal buffer. The buffer never empties, so no other thief
@@ -156,7 +156,7 @@ last column names the run that must pass for each finding.
      - Each port has a stolen buffer of 4. A thief is granted only when it is
        empty and no steal of its own is in flight, so the steal buffer
        drains without credits.
-     - ``+test=stalled_port``, model/murphi/rxq_messages.m
+     - ``+test=stall``, model/murphi/rxq_messages.m
    * - S2
      - The readies were gated by the first synchroniser flop, which may be
        metastable when the reset pin changes near an edge, so ``rx_ready``
@@ -164,7 +164,7 @@ last column names the run that must pass for each finding.
      - serious
      - The readies are gated by the second synchroniser flop, and the logic
        is reset from a delay flop one edge later.
-     - ``+test=resets``, ``+test=reset_random``, sign-off crossing check
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, sign-off crossing check
    * - S3
      - With one home entry per port, the credit for a second home descriptor
        returns only after the first has left the port, so a pop made one
@@ -172,7 +172,7 @@ last column names the run that must pass for each finding.
      - serious
      - Each port has a home buffer of 5, the length of the credit loop, so
        pops back to back stream at one per cycle.
-     - ``+test=workload``, figure ``pop_latency_max``, ``+test=pop_limit``
+     - ``+test=workload``, figure ``pop_latency_max``, ``+test=pops``
    * - S4
      - A core reset just long enough for the synchroniser, the enables and
        the pipelines (about 13 ``clk`` cycles) ended before the ring node had
@@ -182,7 +182,7 @@ last column names the run that must pass for each finding.
      - The minimum ``rst_n`` length is 64 ``clk`` cycles, which covers the
        ring node's reaction, and after a reset the core side waits to see
        the request low.
-     - ``+test=ring_access``, ``+test=reset_random``
+     - ``+test=pops``, ``+test=reset_core``
 
 Bench runs
 ----------
@@ -192,44 +192,50 @@ list of the runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - Run
      - What it drives
    * - ``workload``
-     - sustained ingress at one descriptor per cycle with pops and steals,
-       checked by the scoreboard, with the figures ``ingress_per_kcycle``,
-       ``pop_latency_max`` and ``steal_latency_max`` and the activity for
-       power
+     - sustained ingress at one descriptor per cycle with pops and steal
+       episodes, checked by the scoreboard, with the figures
+       ``ingress_per_kcycle``, ``pop_latency_max`` and ``steal_latency_max``
+       and the activity for power
    * - ``idle``
-     - no traffic with every ``core_steal`` high, the activity for idle
-       power
-   * - ``same_cycle``
-     - pop, grant and enqueue on one queue in one cycle, in every
-       combination
-   * - ``full_queue``
-     - queues filled to capacity under sustained ingress
-   * - ``stalled_port``
-     - one port stalled for hundreds of cycles beside busy ports of the same
-       slice, as a home port and as a thief
-   * - ``steal_storm``
-     - all work in one slice, many thieves and home pops pending
-   * - ``pop_limit``
-     - 15 and 16 outstanding pops, with and without a home transfer in the
-       same cycle
-   * - ``table_write``
-     - indirection-table writes during ingress and during an ingress stall
-   * - ``gated_wake``
-     - a pop, an enqueue and a grant into a gated slice from idle
-   * - ``resets``
-     - each reset alone and both together, in mid-traffic and at the
-       minimum length, with an access in the first cycle after each ends
-   * - ``reset_random``
-     - resets at the minimum length from a random start state, with ports
-       stalled and slices gated, and in each cycle of a ring crossing
-   * - ``ring_access``
-     - register reads and writes over the ring, including accesses in each
-       cycle around a core reset and a ring reset
+     - no traffic with every ``core_steal`` high (the activity for idle
+       power), then pops and grants into gated slices, and a grant meeting a
+       pop on a queue that empties
+   * - ``head``
+     - pop, grant and enqueue on one queue in one cycle over 44 offsets, a
+       steal from a queue that its core drains, and the ranking rules
+   * - ``full``
+     - one queue full under sustained ingress, a table write during the
+       stall, every queue filled to 64
+   * - ``stall``
+     - port 5 stalled beside busy ports of its slice, one stalled thief
+       beside three others
+   * - ``storm``
+     - 24 thieves on one slice while its own cores pop
+   * - ``pops``
+     - 15 and 16 outstanding pops, ``pop_error`` over the ring, every
+       register kind, remaps under traffic, back-to-back ring requests
+   * - ``reset_core``
+     - core reset mid-traffic with a stalled port, gated slices, a thief and
+       a remapped table, accesses in the first cycle after, and a reset in
+       each clock cycle of a ring write
+   * - ``reset_ring``
+     - ring reset mid-traffic, an abandoned crossing, a reset in each cycle of
+       a ring write, a flit in the first cycle after
+   * - ``reset_both``
+     - both resets together at the minimum length with offsets, then a random
+       sequence (seeds 1 and 2)
+   * - ``mix``
+     - random stalls on every port, steals, remaps and register traffic
+       together
+
+Every run starts with both resets at their minimum length. The gate-level
+runs of sign-off repeat all of them from random start states and from all
+ones.
 
 The two Murphi models, model/murphi/rxq_messages.m for the messages and
 model/murphi/rxq_queue_head.m for one queue head cycle by cycle, are run by
