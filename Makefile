@@ -12,6 +12,9 @@ include $(wildcard tools/*.mk)
 # layout flow
 include $(wildcard flow/flow.mk)
 
+# own checks
+include $(wildcard scripts/scripts.mk)
+
 # protocol models
 include $(wildcard model/murphi/model.mk)
 
