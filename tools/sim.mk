@@ -3,7 +3,10 @@
 BENCH_DIR ?= build/tb
 BENCH_PERIOD ?= 1.119
 BENCH_TOP = rxq_tb
-BENCH_RTL = rtl/rxq_pkg.sv $(filter-out rtl/rxq_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.sv
+# RTL folder, which a patched copy can replace
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL = $(BENCH_RTL_DIR)/rxq_pkg.sv $(filter-out $(BENCH_RTL_DIR)/rxq_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv))) \
+  macros/fakeregfile_128x64.sv
 BENCH_SOURCES = model/rxq_model_pkg.sv tb/rxq_tb.sv
 BENCH_CELLS = $(BENCH_DIR)/ICGx1_ASAP7_75t_L.sv
 
