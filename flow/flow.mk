@@ -41,7 +41,20 @@ endef
 # floorplan.
 floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
   $(addprefix $(FLOW_DIR)/common/,geometry.tcl joint.tcl scan_swap.tcl tapcell.tcl partition_grid.tcl floorplan_done.tcl)
-placement_settings = $(addprefix $(FLOW_DIR)/common/,scan_stitch.tcl placement_repair.tcl placement_finish.tcl)
+placement_settings = $(addprefix $(FLOW_DIR)/common/,global_place_done.tcl port_registers.tcl scan_stitch.tcl placement_repair.tcl placement_finish.tcl)
+clock_settings = $(addprefix $(FLOW_DIR)/common/,wire_rc.tcl clock_tree.tcl clock_repair.tcl hold_pads.tcl stage_figures.tcl)
+routing_settings = $(FLOW_DIR)/common/global_route_done.tcl
+finish_settings = $(FLOW_DIR)/common/final_figures.tcl $(wildcard $(FLOW_DIR)/rxq/upper_layers.tcl)
+
+# Draw stage $(2) of level $(1) as doc/images/$(1)_$(3).png.
+define draw_level
+	mkdir -p doc/images
+	cd $(PNR_DIR)/$(1) && IMAGE_DEF=$(call results_of,$(1))/$(2).def \
+	  IMAGE_FILE=$(CURDIR)/doc/images/$(1)_$(3).png \
+	  IMAGE_LEFS='$(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)' \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl
+	magick doc/images/$(1)_$(3).png -resize '800x800>' -colors 48 doc/images/$(1)_$(3).png
+endef
 
 define level_rules
 # Copy the netlist and constraints into the run, as the flow's synthesis would.
@@ -63,34 +76,61 @@ $(call results_of,$(1))/placement.stamp: $(call placement_settings,$(1))
 	if [ -f $(call results_of,$(1))/2_floorplan.odb ]; then touch $(call results_of,$(1))/2_floorplan.odb; fi
 	touch $$@
 
-.PHONY: floorplan-$(1) place-$(1) image-$(1)
+.PHONY: floorplan-$(1) place-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(call results_of,$(1))/1_synth.odb
 	$(call run_flow,$(1),floorplan)
 
 place-$(1): floorplan-$(1) $(call results_of,$(1))/placement.stamp
 	$(call run_flow,$(1),place)
 
-# Draw the placed level from its DEF, since only the open tool draws, and
-# shrink the picture to under 800 pixels a side.
+# Draw a level from its placed or final DEF, since only the open tool
+# draws, and shrink the picture to under 800 pixels a side.
 image-$(1):
-	mkdir -p doc/images
-	cd $(PNR_DIR)/$(1) && IMAGE_DEF=$(call results_of,$(1))/3_place.def \
-	  IMAGE_FILE=$(CURDIR)/doc/images/$(1)_placed.png \
-	  IMAGE_LEFS='$(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)' \
-	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl
-	magick doc/images/$(1)_placed.png -resize '800x800>' -colors 48 doc/images/$(1)_placed.png
+	$$(call draw_level,$(1),3_place,placed)
+
+image-routed-$(1):
+	$$(call draw_level,$(1),6_final,routed)
+
+# Build the clock tree, route and finish a level, each stage from the
+# database of the one before. A changed setting of a stage makes its input
+# newer, so that the flow starts again from that stage alone.
+$(call results_of,$(1))/clock.stamp: $(clock_settings)
+	if [ -f $(call results_of,$(1))/3_place.odb ]; then touch $(call results_of,$(1))/3_place.odb; fi
+	touch $$@
+
+$(call results_of,$(1))/routing.stamp: $(routing_settings)
+	if [ -f $(call results_of,$(1))/4_cts.odb ]; then touch $(call results_of,$(1))/4_cts.odb; fi
+	touch $$@
+
+$(call results_of,$(1))/finish.stamp: $(finish_settings)
+	if [ -f $(call results_of,$(1))/5_route.odb ]; then touch $(call results_of,$(1))/5_route.odb; fi
+	touch $$@
+
+.PHONY: cts-$(1) route-$(1) gds-$(1)
+cts-$(1): place-$(1) $(call results_of,$(1))/clock.stamp
+	$$(call run_flow,$(1),cts)
+
+route-$(1): cts-$(1) $(call results_of,$(1))/routing.stamp
+	$$(call run_flow,$(1),route)
+
+gds-$(1): route-$(1) $(call results_of,$(1))/finish.stamp
+	$$(call run_flow,$(1),finish)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-# Write each partition's abstract and timing views from its placement, one
-# corner in a session, so that the fast view keeps its own delays.
-PARTITION_STAGE ?= 3_place
+# Write each partition's abstract and timing views from its final layout,
+# one corner in a session, so that the fast view keeps its own delays.
+PARTITION_STAGE ?= 6_final
 
 define view_rules
 $(call results_of,$(1))/$(1).lef: $(call results_of,$(1))/$(PARTITION_STAGE).odb $(FLOW_DIR)/common/write_views.tcl
 	$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow PARTITION_STAGE=$(PARTITION_STAGE) CORNERS=slow)
 	$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast PARTITION_STAGE=$(PARTITION_STAGE) CORNERS=fast)
+	$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical PARTITION_STAGE=$(PARTITION_STAGE) CORNERS=typical)
+
+.PHONY: views-$(1)
+views-$(1): $(call results_of,$(1))/$(1).lef
 endef
 
 $(foreach level,rxq_slice rxq_alloc,$(eval $(call view_rules,$(level))))

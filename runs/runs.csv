@@ -20,3 +20,42 @@ alloc-7,rxq_alloc,3_place,aimed,0.060,0.000,-0.016,0.099,,10492.0,52.5,place_all
 top-reduced-1,rxq,3_place,aimed,-0.060,-8.720,-0.007,,,,75.2,place_top.rst
 top-6,rxq,3_place,aimed,-0.031,-0.052,-0.001,0.099,,1640.9,75.2,place_top.rst
 top-reduced-2,rxq,3_place,aimed,-0.041,-0.146,-0.007,0.099,,1633.8,75.2,place_top.rst
+slice-7,rxq_slice,4_cts,aimed,0.011,0.000,-0.064,,,3643.0,62.3,route_slice.rst
+slice-7,rxq_slice,5_1_grt,aimed,0.012,0.000,-0.050,1,,3717.6,63.2,route_slice.rst
+slice-8,rxq_slice,4_cts,aimed,,,-0.352,,,,,route_slice.rst
+slice-9,rxq_slice,4_cts,aimed,-0.016,-0.264,-0.022,,,3851.2,65.0,route_slice.rst
+slice-10,rxq_slice,4_cts,aimed,0.015,0.000,0.000,,,3607.0,61.8,route_slice.rst
+slice-10,rxq_slice,5_1_grt,aimed,0.011,0.000,0.005,0,,3712.3,63.2,route_slice.rst
+slice-10,rxq_slice,6_final,aimed,0.029,0.000,0.003,0,0,3712.3,63.2,route_slice.rst
+slice-11,rxq_slice,3_place,aimed,0.047,0.000,-0.066,0.099,,3169.3,56.1,route_slice.rst
+slice-11,rxq_slice,4_cts,aimed,-0.044,-0.490,0.001,,,3669.2,62.6,route_slice.rst
+slice-11,rxq_slice,5_1_grt,aimed,0.010,0.000,0.001,0,,3720.9,63.3,route_slice.rst
+slice-11,rxq_slice,6_final,aimed,0.018,0.000,0.003,0,0,3720.9,63.3,route_slice.rst
+alloc-8,rxq_alloc,4_cts,aimed,0.008,0.000,-0.022,,,12088.1,60.5,route_alloc.rst
+alloc-9,rxq_alloc,3_place,aimed,0.019,0.000,-0.059,,,10378.8,51.9,route_alloc.rst
+alloc-9,rxq_alloc,4_cts,aimed,0.007,0.000,-0.106,,,11691.3,58.5,route_alloc.rst
+alloc-10,rxq_alloc,4_cts,aimed,-0.152,-113.140,-0.066,,,13054.2,65.3,route_alloc.rst
+alloc-11,rxq_alloc,4_cts,aimed,0.013,0.000,-0.093,,,11922.6,59.7,route_alloc.rst
+alloc-11,rxq_alloc,5_1_grt,aimed,0.007,0.000,-0.093,1655,,12812.3,64.1,route_alloc.rst
+alloc-11,rxq_alloc,6_final,aimed,-0.015,-0.031,-0.094,1655,0,12812.3,64.1,route_alloc.rst
+alloc-12,rxq_alloc,4_cts,aimed,0.002,0.000,-0.087,,,12338.5,61.8,route_alloc.rst
+alloc-12,rxq_alloc,6_final,aimed,-0.005,-0.016,-0.095,1916,0,12775.2,63.9,route_alloc.rst
+alloc-13,rxq_alloc,3_place,aimed,0.022,0.000,-0.061,,,10514.7,52.6,route_alloc.rst
+alloc-13,rxq_alloc,4_cts,aimed,0.008,0.000,-0.087,,,12255.9,61.3,route_alloc.rst
+alloc-13,rxq_alloc,5_1_grt,aimed,0.006,0.000,-0.092,2654,,12710.3,63.6,route_alloc.rst
+alloc-13,rxq_alloc,6_final,aimed,-0.007,-0.007,-0.088,2654,0,12710.3,63.6,route_alloc.rst
+top-7,rxq,4_cts,aimed,-0.462,-64.736,-0.054,,,1770.3,75.4,route_top.rst
+top-7,rxq,6_final,aimed,-0.370,-45.230,-0.069,1076,0,1977.7,75.7,route_top.rst
+top-8,rxq,3_place,aimed,-0.182,-1.460,0.001,,,1629.6,75.2,route_top.rst
+top-8,rxq,4_cts,aimed,-0.296,-81.343,-0.053,,,1784.0,75.4,route_top.rst
+top-8,rxq,5_1_grt,aimed,-0.317,-64.193,-0.054,913,,2043.7,75.8,route_top.rst
+top-8,rxq,6_final,aimed,-0.220,-41.302,-0.035,913,0,2043.7,75.8,route_top.rst
+slice-12,rxq_slice,6_final,aimed,0.018,0.000,0.003,0,0,3720.9,63.3,route_slice.rst
+alloc-14,rxq_alloc,3_place,aimed,0.026,0.000,-0.061,,,10585.0,53.0,route_alloc.rst
+alloc-14,rxq_alloc,4_cts,aimed,0.008,0.000,-0.085,,,12382.4,62.0,route_alloc.rst
+alloc-14,rxq_alloc,5_1_grt,aimed,-0.004,-0.004,-0.093,2117,,12657.9,63.4,route_alloc.rst
+alloc-14,rxq_alloc,6_final,aimed,0.002,0.000,-0.091,2117,0,12657.9,63.4,route_alloc.rst
+top-9,rxq,3_place,aimed,-0.086,-0.137,0.000,,,1620.8,75.2,route_top.rst
+top-9,rxq,4_cts,aimed,-0.216,-44.898,-0.066,,,1736.3,75.3,route_top.rst
+top-9,rxq,5_1_grt,aimed,-0.240,-49.867,-0.063,1959,,1940.1,75.6,route_top.rst
+top-9,rxq,6_final,aimed,-0.174,-30.019,-0.055,1959,0,1940.1,75.6,route_top.rst

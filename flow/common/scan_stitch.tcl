@@ -60,9 +60,20 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # Drive scan_out from the last flop through a buffer, in place of the
-    # constant that the RTL ties it to.
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    # Drive scan_out from the last flop through a buffer at the pin, in
+    # place of the constant that the RTL ties it to. At the pin the buffer
+    # drives the wire beyond it, which at the top can run through a channel
+    # without rows.
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_port getNet]
+
+    # Give the port a net of its own where the constant drove several scan
+    # outputs on one net, as it does once the buffers behind the tie cells
+    # are removed.
+    if {[llength [$out_net getBTerms]] > 1} {
+      set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      $out_port connect $out_net
+    }
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -75,8 +86,15 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $order end] getLocation]
+    set pin_box [$out_port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {[llength [$out_net getBTerms]] != 1} {
+      utl::error FLW 924 "scan_out\[$chain\] shares its net with another port"
+    }
 
     utl::info FLW 922 "chain $chain ($clock): [llength $order] flops"
     incr total [llength $order]
@@ -84,3 +102,6 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
   }
 }
 utl::info FLW 923 "scan stitch: $total flops in [llength [concat {*}[dict values $::env(SCAN_CHAINS)]]] chains"
+
+# Connect the supplies of the new scan-out buffers
+global_connect

@@ -54,3 +54,24 @@ export SCAN_CHAINS           = clk {20 21 22} ring_clk {23}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
+
+# clock tree
+# The partitions' clock pins are sinks with the insertion delays of their
+# timing views, so the tree balances the top's flops against them.
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/common/wire_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/rxq/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_DIR)/common/clock_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route_done.tcl
+
+# final report and GDS, merged with the partitions' own
+export SKIP_REPORT_METRICS   = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_figures.tcl
+export ADDITIONAL_GDS        = $(call PARTITION_RESULTS,rxq_slice)/6_final.gds \
+                               $(call PARTITION_RESULTS,rxq_alloc)/6_final.gds
+export GDS_ALLOW_EMPTY       = fake.*

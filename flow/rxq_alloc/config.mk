@@ -39,3 +39,23 @@ export SCAN_CHAINS           = clk {0 1 2 3}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
+
+# clock tree
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/common/wire_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/clock_tree.tcl
+export ROOT_GATE_PORT         = clk
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(SDC_FILE)
+export POST_CTS_TCL           = $(FLOW_DIR)/common/clock_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
+export HOLD_PADS              = ports
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route_done.tcl
+
+# final report and views
+# The stage figures are the project's own, at each corner.
+export SKIP_REPORT_METRICS   = 1
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_figures.tcl
