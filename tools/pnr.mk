@@ -6,3 +6,8 @@ PNR_EXE ?= $(shell command -v laypnr)
 # the first database on.
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) POST_SYNTH_TCL=$(CURDIR)/tools/hooks/signoff_aim.tcl
 PNR_FLOW_DEPS = $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/hooks/signoff_aim.tcl
+
+# Bound the tree's skew, or the router's tree builder spends it on data
+# paths: 30 ps between any two registers, the skew that the partition
+# budgets allow between allocator and slice registers.
+PNR_FLOW_VARS += CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 30'
