@@ -18,6 +18,9 @@ include $(wildcard scripts/scripts.mk)
 # protocol models
 include $(wildcard model/murphi/model.mk)
 
+# sign-off of every level
+include $(wildcard signoff.mk)
+
 # continuous integration
 include $(wildcard ci.mk)
 

@@ -2,6 +2,12 @@
 include = "signoff/rxq.limits.toml"
 design = "design.json"
 
+# Partition views: the built ones by default; CI, which routes no partition,
+# passes -D slice_views=views -D alloc_views=views for the committed copies.
+[vars]
+slice_views = "build/pnr/rxq_slice/results/asap7/rxq_slice/base"
+alloc_views = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base"
+
 [files]
 synth = "build/synth/rxq/netlist.v"
 def = "build/pnr/rxq/results/asap7/rxq/base/6_final.def"
@@ -18,15 +24,15 @@ sdc = ["constraints/rxq_shift.sdc"]
 # hardened partitions
 [[macro]]
 name = "rxq_slice"
-lef = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/rxq_slice.lef"
+lef = "$slice_views/rxq_slice.lef"
 gds = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.gds"
-lib = { slow = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/rxq_slice_slow.lib", typical = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/rxq_slice_typical.lib", fast = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/rxq_slice_fast.lib" }
+lib = { slow = "$slice_views/rxq_slice_slow.lib", typical = "$slice_views/rxq_slice_typical.lib", fast = "$slice_views/rxq_slice_fast.lib" }
 
 [[macro]]
 name = "rxq_alloc"
-lef = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/rxq_alloc.lef"
+lef = "$alloc_views/rxq_alloc.lef"
 gds = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.gds"
-lib = { slow = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/rxq_alloc_slow.lib", typical = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/rxq_alloc_typical.lib", fast = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/rxq_alloc_fast.lib" }
+lib = { slow = "$alloc_views/rxq_alloc_slow.lib", typical = "$alloc_views/rxq_alloc_typical.lib", fast = "$alloc_views/rxq_alloc_fast.lib" }
 
 # queue SRAM inside the slices
 [[macro]]
