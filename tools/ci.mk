@@ -24,10 +24,10 @@ ci:
 	test $$failed -eq 0
 
 # The testbench passes, so its mutants are judged too.
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-bench:
-	$(SIGNOFF) run signoff/rxq.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/rxq.bench -j 4
+	$(SIGNOFF) run signoff/rxq.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/rxq.bench -j 8
 
 ci-synth: synth-rxq_slice synth-rxq_alloc synth-rxq
 
@@ -45,8 +45,12 @@ ci-equiv:
 ci-early-rxq_slice:
 	$(SIGNOFF) run signoff/rxq_slice.toml --early $(PLACED_DEF) --out $(CI_OUT)/rxq_slice.early -j 4
 
-ci-early-rxq_alloc ci-early-rxq: ci-early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(SYNTH_OUT)/$*/netlist.v --out $(CI_OUT)/$*.early -j 4
+ci-early-rxq_alloc:
+	$(SIGNOFF) run signoff/rxq_alloc.toml --early $(SYNTH_OUT)/rxq_alloc/netlist.v --out $(CI_OUT)/rxq_alloc.early -j 4
+
+# The top reads the committed partition views, since CI routes no partition.
+ci-early-rxq:
+	$(SIGNOFF) run signoff/rxq.toml --early $(SYNTH_OUT)/rxq/netlist.v --out $(CI_OUT)/rxq.early -j 4 -D slice_views=views -D alloc_views=views
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
