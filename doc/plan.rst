@@ -470,43 +470,50 @@ estimated 1,000 in a slice chain, so the allocator sets the shift time.
 Floorplan
 ---------
 
-The die is a rectangle of about 286 x 204 um (1.4:1). Cell counts, areas and
-the outline are set from the first synthesis and the routed areas, and the
-outline is frozen with the RTL. The figures below are the first estimate.
+The first estimate of the plan was a die of about 286 x 204 um with a
+232 x 26 um allocator strip. The port buffers do not fit such a strip (see
+Port-buffer flops below), so the partitions were sized from the first
+synthesis instead, with every flop counted as its scan twin and taps and
+SRAMs included, at 54% for a slice and 50% for the allocator. The slice was
+made wider than first planned, so that the die stays near 1.4:1, and just
+tall enough for its column of four SRAMs. All sizes and places in x are
+multiples of 0.432 um, which the site and the M3 and M5 track pitches divide,
+and heights are whole rows. The outline is frozen with the RTL.
 
-.. list-table:: Regions (first estimate)
+.. list-table:: Regions as placed
    :header-rows: 1
    :widths: 22 48 30
 
    * - Region
      - Place
      - Size
+   * - die
+     - origin at 0, 0
+     - 319.68 x 237.6 um (1.35:1)
    * - allocator
-     - north strip under the core pins, x = 24 to 256 um
-     - 232 x 26 um, 50% utilization
+     - north strip under the core pins, from x = 24.192 um, 1.35 um below
+       the north edge
+     - 260.496 x 78.03 um, 50% utilization at the floorplan
    * - slices 0 to 3
-     - one row below the allocator, west to east, 6 um joint to the
-       allocator, 8 um channels between slices
-     - each 48 x 162 um, 54% utilization of cells and SRAMs
+     - one row from x = 31.536 um and y = 10.26 um, west to east, 6.21 um
+       joint to the allocator, 8.208 um channels between slices
+     - each 55.296 x 141.75 um, 54% utilization of cells and SRAMs
    * - SRAMs
      - in each slice, a column of four on its west edge, pins facing east
      - 8.36 x 33.6 um each
    * - steering
-     - top logic, west column next to the ``rx_`` pins
-     - 16 um wide
+     - top logic, west column next to the ``rx_`` pins, west of slice 0
+     - 31.5 um wide
    * - ring node and steal counters
      - top logic, east column next to the ``ring_`` pins, west of the
-       east strip
-     - 12 um wide
+       east strip, east of slice 3
+     - 25.3 um wide
    * - south channel
      - enqueue bus from the steering unit to every slice, scan ports
-     - 10 um high
+     - 10.26 um high
    * - east strip
      - the last 5% of the die width
-     - 14.3 um wide, no partition, no north or south pin
-
-The allocator strip of this estimate is too small for the port buffers, as
-the section Port-buffer flops below shows.
+     - 15.98 um wide, no partition, no north or south pin
 
 The macro pins lie on the west long edge of the LEF, so each macro is placed
 in orientation MY to turn them east toward the queue logic. The column lies
@@ -554,7 +561,8 @@ Reduced outline
 ~~~~~~~~~~~~~~~
 
 After the base revision signs off, the host DMA block takes the east strip,
-and the reduced outline is the same die 5% narrower (271.7 um for 286 um),
+and the reduced outline is the same die 5% narrower (303.696 um for
+319.68 um),
 with the same origin.
 The partition databases are reused unchanged and keep their places, as do
 the north, south and west pins and the power mesh. The east pins move west
