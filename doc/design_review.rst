@@ -170,9 +170,11 @@ last column names the run that must pass for each finding.
        returns only after the first has left the port, so a pop made one
        cycle after another takes 9 cycles against the bound of 7.
      - serious
-     - Each port has a home buffer of 5, the length of the credit loop, so
-       pops back to back stream at one per cycle.
-     - ``+test=workload``, figure ``pop_latency_max``, ``+test=pops``
+     - Each port has a home buffer of 5. Eight pops back to back are
+       answered after 5, 5, 5, 5, 5, 6, 6 and 6 cycles, inside the bound of
+       7, because the credit loop as built is one edge longer than five.
+     - ``+test=pops`` (stream check on every core), figure
+       ``pop_latency_max``
    * - S4
      - A core reset just long enough for the synchroniser, the enables and
        the pipelines (about 13 ``clk`` cycles) ended before the ring node had

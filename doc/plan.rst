@@ -632,8 +632,8 @@ input register only one enqueue is in flight.
 Home buffer depth
 ~~~~~~~~~~~~~~~~~
 
-A home credit is out for five edges, counted from the edge at which it is
-spent.
+A home credit is out for five edges in this table, counted from the edge at
+which it is spent.
 
 .. list-table:: Home-credit loop
    :header-rows: 1
@@ -654,10 +654,15 @@ spent.
    * - *t* + 5
      - the credit loads the next descriptor
 
-Five credits, and so five home entries, let one home descriptor leave for
-each cycle. With a single entry a second pop made one cycle after the first
-would take 9 cycles. A crossbar stage makes the loop six edges long, so if you
-add one, raise ``HOME_DEPTH`` to 6.
+With a single entry a second pop made one cycle after the first would take
+9 cycles. As built, the slice uses a returned credit one edge after it
+captures it, so the loop is six edges and five entries let five home
+descriptors leave back to back, then one more after a one-cycle gap. Eight
+pops in consecutive cycles are answered after 5, 5, 5, 5, 5, 6, 6 and 6
+cycles (the stream check of ``+test=pops``, every core), inside the bound of
+7. A sixth entry would close the gap. A crossbar stage lengthens the loop by
+one more edge, so if you add one, raise ``HOME_DEPTH`` to 6 to stay within
+the bound.
 
 Stolen buffer depth
 ~~~~~~~~~~~~~~~~~~~
