@@ -8,8 +8,14 @@ SIGNOFF_THREADS ?= 4
 # Run the partitions first, because the top's levels check reads their verdicts
 signoff: signoff-rxq_slice signoff-rxq_alloc signoff-rxq signoff-own
 
-signoff-rxq_slice signoff-rxq_alloc: signoff-%: gds-% views-%
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS)
+# The slice's clock-slew ECO runs on its routed layout before its views
+signoff-rxq_slice: gds-rxq_slice
+	$(MAKE) --no-print-directory eco-rxq_slice
+	$(MAKE) --no-print-directory views-rxq_slice
+	$(SIGNOFF) run signoff/rxq_slice.toml -j $(SIGNOFF_THREADS)
+
+signoff-rxq_alloc: gds-rxq_alloc views-rxq_alloc
+	$(SIGNOFF) run signoff/rxq_alloc.toml -j $(SIGNOFF_THREADS)
 
 signoff-rxq: gds-rxq
 	$(SIGNOFF) run signoff/rxq.toml -j $(SIGNOFF_THREADS)

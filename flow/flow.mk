@@ -145,3 +145,14 @@ CHECK_LEVELS ?= rxq_slice
 .PHONY: check-floorplan
 check-floorplan:
 	python3 scripts/check_floorplan.py --pnr $(PNR_DIR) --flow $(FLOW_DIR) --outline $(TOP_OUTLINE) $(CHECK_LEVELS)
+
+# Mend the clock-pin slew on a partition's routed layout, then finish it
+# again as the flow's finish stage does, into the same final files.
+define eco_rules
+.PHONY: eco-$(1)
+eco-$(1):
+	$$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/eco_clock_slew.tcl RUN_LOG_NAME_STEM=eco_clock_slew)
+	$$(call run_flow,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
+$(foreach level,rxq_slice rxq_alloc,$(eval $(call eco_rules,$(level))))
