@@ -14,6 +14,8 @@ include $(wildcard flow/flow.mk)
 
 # own checks
 include $(wildcard scripts/scripts.mk)
+include $(wildcard scripts/scan.mk)
+include $(wildcard scripts/hierarchy.mk)
 
 # protocol models
 include $(wildcard model/murphi/model.mk)
