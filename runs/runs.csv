@@ -59,3 +59,5 @@ top-9,rxq,3_place,aimed,-0.086,-0.137,0.000,,,1620.8,75.2,route_top.rst
 top-9,rxq,4_cts,aimed,-0.216,-44.898,-0.066,,,1736.3,75.3,route_top.rst
 top-9,rxq,5_1_grt,aimed,-0.240,-49.867,-0.063,1959,,1940.1,75.6,route_top.rst
 top-9,rxq,6_final,aimed,-0.174,-30.019,-0.055,1959,0,1940.1,75.6,route_top.rst
+slice-eco-1,rxq_slice,6_final_eco,signoff,0.092,0.000,0.011,0,0,3683.7,78.2,eco_clock_slew.rst
+alloc-14,rxq_alloc,6_final,signoff,0.030,0.000,-0.067,,0,12599.5,63.4,route_alloc.rst
