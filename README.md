@@ -33,7 +33,7 @@ typical-only Liberty and are estimates.
 | flat setup / hold across the levels, SS | >= 0 | | | +94.4 / -47.0 ps | `make flat-timing` |
 | clock skew across the hierarchy, SS | <= 100 ps | 45.7 ps | 15.5 ps | 79.2 ps (all levels) | `signoff`, `make clock-skew` |
 | skew between allocator and slice registers, SS | <= 30 ps | | | 44.2 ps | `make clock-skew` |
-| clock-pin slew at TT | <= 60 ps | 46.9 ps | 26.7 ps | passes | `signoff` |
+| clock-pin slew at TT | <= 60 ps | 46.9 ps | 26.7 ps | 34.6 ps | `signoff` |
 | static IR drop | 1% partition, 2% top | 0.29% | 0.18% | 2.67% | `signoff` |
 | utilisation at the floorplan (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 54.0% | 50.0% | | `make check-floorplan` |
 | utilisation after routing | | 78.2% | 63.4% | | `signoff` |
@@ -64,7 +64,7 @@ mostly the SRAM view's own 20.3 mW) and 0.11 mW for the allocator.
   stitch.
 - The top carries the same hold miss (-42.8 ps), meets 2,213 of its ports
   (`core_data` among them) with no port buffer, and drops 2.6% of the supply
-  against its 2% share.
+  against its 2% share. Its DRC (the deck on 154 of 768 windows) is clean.
 - The skew between allocator and slice registers is 44 ps against 30.
 - The mutation check of the top catches 25 of 30, under the 26 needed. The
   five survivors change no output, and the check's equivalence proof does
