@@ -186,6 +186,19 @@ port buffers. Lane *s* writes the home buffer of the eight cores of slice *s*
 and the stolen buffer of any core. ``core_ready[c]`` acts on the port buffer
 in its own cycle.
 
+``core_ready`` arrives late, 500 ps into the cycle at the top's pins, and its
+paths must also take the 55 ps hold margin of the port budgets at the fast
+corner. Each port buffer therefore works out its next state twice from its
+registers and the lane writes, once for a stall and once for a transfer, and
+``core_ready`` only selects between the two in front of the registers and the
+head registers' gate enables. The head register loads the oldest body entry,
+or the write when the body is empty, so its data needs no ready at all. The
+pop counters and the steal tracking are built the same way. A pop counter
+adds a home transfer one cycle late, from ``home_credit``, and the limit
+subtracts that credit until then. Every path from ``core_ready`` is then a
+few gates long, so the hold delay that the margin asks for fits in its setup
+slack.
+
 Ring node
 ~~~~~~~~~
 

@@ -111,6 +111,7 @@ module rxq_alloc
     .core_pop      (core_pop),
     .core_steal    (core_steal),
     .home_transfer (home_transfer),
+    .home_credit   (home_credit),
     .pop           (pop),
     .pop_drop      (pop_drop),
     .steal_request (steal_request)

@@ -25,6 +25,7 @@ module rxq_alloc_steal
 
   logic [NUM_CORES-1:0]         in_flight;
   logic [STEAL_COUNT_WIDTH-1:0] remaining [NUM_CORES];
+  logic [STEAL_COUNT_WIDTH:0]   thief_next [NUM_CORES];
   logic                         hit;
   logic [STEAL_COUNT_WIDTH-1:0] count;
 
@@ -43,32 +44,61 @@ module rxq_alloc_steal
   end
 
   // Track each steal from pick to last transfer
+  // Each thief's next state is built without and with a stolen transfer, and kept apart, so
+  // that the late ready behind the transfer only selects between them.
+  for (genvar core = 0; core < NUM_CORES; core++) begin : g_thief
+    (* keep *) logic [STEAL_COUNT_WIDTH:0] idle_state;
+    (* keep *) logic [STEAL_COUNT_WIDTH:0] taken_state;
+
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      logic                         flying;
+      logic [STEAL_COUNT_WIDTH-1:0] left;
+
+      always_comb begin
+        flying = in_flight[core];
+        left   = remaining[core];
+        if (pick_valid & pick[core]) begin
+          flying = 1'b1;
+          left   = '0;
+        end
+        else if (release_valid & (release_thief == CORE_WIDTH'(core))) begin
+          flying = 1'b0;
+        end
+        else if (result_pending & (result_thief == CORE_WIDTH'(core))) begin
+          if (hit) begin
+            left = count;
+          end
+          else begin
+            flying = 1'b0;
+          end
+        end
+        else if ((outcome == 1) & (remaining[core] != '0)) begin
+          left = remaining[core] - 1'b1;
+          if (remaining[core] == STEAL_COUNT_WIDTH'(1)) begin
+            flying = 1'b0;
+          end
+        end
+      end
+
+      if (outcome == 0) begin : g_idle
+        assign idle_state = {flying, left};
+      end
+      else begin : g_taken
+        assign taken_state = {flying, left};
+      end
+    end
+
+    assign thief_next[core] = stolen_transfer[core] ? taken_state : idle_state;
+  end
+
   always_ff @(posedge clk) begin
     for (int core = 0; core < NUM_CORES; core++) begin
       if (reset) begin
         in_flight[core] <= 1'b0;
         remaining[core] <= '0;
       end
-      else if (pick_valid & pick[core]) begin
-        in_flight[core] <= 1'b1;
-        remaining[core] <= '0;
-      end
-      else if (release_valid & (release_thief == CORE_WIDTH'(core))) begin
-        in_flight[core] <= 1'b0;
-      end
-      else if (result_pending & (result_thief == CORE_WIDTH'(core))) begin
-        if (hit) begin
-          remaining[core] <= count;
-        end
-        else begin
-          in_flight[core] <= 1'b0;
-        end
-      end
-      else if (stolen_transfer[core] & (remaining[core] != '0)) begin
-        remaining[core] <= remaining[core] - 1'b1;
-        if (remaining[core] == STEAL_COUNT_WIDTH'(1)) begin
-          in_flight[core] <= 1'b0;
-        end
+      else begin
+        {in_flight[core], remaining[core]} <= thief_next[core];
       end
     end
   end

@@ -23,13 +23,16 @@ module rxq_port_buffer
   logic                  offer_stolen;
   logic                  turn_stolen;
   logic                  transfer;
-  logic                  hold;
-  logic                  turn_next;
+  logic                  core_valid_next;
   logic                  offer_next;
+  logic                  turn_next;
+  logic                  home_credit_next;
   logic                  home_valid;
-  logic                  home_valid_next;
+  logic                  home_valid_stall;
+  logic                  home_valid_read;
   logic                  stolen_valid;
-  logic                  stolen_valid_next;
+  logic                  stolen_valid_stall;
+  logic                  stolen_valid_read;
   logic [DESC_WIDTH-1:0] home_head;
   logic [DESC_WIDTH-1:0] stolen_head;
 
@@ -43,7 +46,6 @@ module rxq_port_buffer
 
   // Detect transfers
   assign transfer        = core_valid & core_ready;
-  assign hold            = core_valid & ~core_ready;
   assign home_transfer   = transfer & ~offer_stolen;
   assign stolen_transfer = transfer & offer_stolen;
   assign stolen_held     = stolen_valid;
@@ -52,47 +54,79 @@ module rxq_port_buffer
   rxq_port_fifo #(
     .DEPTH (HOME_DEPTH)
   ) u_home (
-    .clk             (clk),
-    .port_clk        (port_clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .write           (home_write),
-    .write_data      (home_data),
-    .read            (home_transfer),
-    .head_valid      (home_valid),
-    .head_valid_next (home_valid_next),
-    .head_data       (home_head)
+    .clk              (clk),
+    .port_clk         (port_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .write            (home_write),
+    .write_data       (home_data),
+    .read_offered     (core_valid & ~offer_stolen),
+    .core_ready       (core_ready),
+    .head_valid       (home_valid),
+    .head_valid_stall (home_valid_stall),
+    .head_valid_read  (home_valid_read),
+    .head_data        (home_head)
   );
 
   rxq_port_fifo #(
     .DEPTH (STOLEN_DEPTH)
   ) u_stolen (
-    .clk             (clk),
-    .port_clk        (port_clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .write           (stolen_write),
-    .write_data      (stolen_data),
-    .read            (stolen_transfer),
-    .head_valid      (stolen_valid),
-    .head_valid_next (stolen_valid_next),
-    .head_data       (stolen_head)
+    .clk              (clk),
+    .port_clk         (port_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .write            (stolen_write),
+    .write_data       (stolen_data),
+    .read_offered     (core_valid & offer_stolen),
+    .core_ready       (core_ready),
+    .head_valid       (stolen_valid),
+    .head_valid_stall (stolen_valid_stall),
+    .head_valid_read  (stolen_valid_read),
+    .head_data        (stolen_head)
   );
 
-  // Alternate when both hold entries
-  assign turn_next = transfer ? ~offer_stolen : turn_stolen;
+  // Work out the next state for a stall and for a transfer
+  // As in the FIFOs, both outcomes come from registered state and the writes, and the late
+  // ready only selects between them.
+  (* keep *) logic [3:0] stall_state;
+  (* keep *) logic [3:0] transfer_state;
 
-  always_comb begin
-    if (hold) begin
-      offer_next = offer_stolen;
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    logic taken;
+    logic home_next;
+    logic stolen_next;
+    logic turn;
+    logic offer;
+
+    assign taken       = (outcome == 1) & core_valid;
+    assign home_next   = (outcome == 1) ? home_valid_read : home_valid_stall;
+    assign stolen_next = (outcome == 1) ? stolen_valid_read : stolen_valid_stall;
+
+    // Alternate when both hold entries
+    assign turn = taken ? ~offer_stolen : turn_stolen;
+
+    always_comb begin
+      if (core_valid & ~taken) begin
+        offer = offer_stolen;
+      end
+      else if (home_next & stolen_next) begin
+        offer = turn;
+      end
+      else begin
+        offer = stolen_next;
+      end
     end
-    else if (home_valid_next & stolen_valid_next) begin
-      offer_next = turn_next;
+
+    if (outcome == 0) begin : g_stall
+      assign stall_state = {home_next | stolen_next, offer, turn, taken & ~offer_stolen};
     end
-    else begin
-      offer_next = stolen_valid_next;
+    else begin : g_transfer
+      assign transfer_state = {home_next | stolen_next, offer, turn, taken & ~offer_stolen};
     end
   end
+
+  // Select the outcome by the ready
+  assign {core_valid_next, offer_next, turn_next, home_credit_next} = core_ready ? transfer_state : stall_state;
 
   always_ff @(posedge port_clk) begin
     if (reset) begin
@@ -102,10 +136,10 @@ module rxq_port_buffer
       home_credit   <= 1'b0;
     end
     else begin
-      core_valid    <= home_valid_next | stolen_valid_next;
+      core_valid    <= core_valid_next;
       offer_stolen  <= offer_next;
       turn_stolen   <= turn_next;
-      home_credit   <= home_transfer;
+      home_credit   <= home_credit_next;
     end
   end
 
