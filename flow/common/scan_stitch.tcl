@@ -36,6 +36,7 @@ proc flop_y {inst} {
 # through the east half, so it starts and ends at the south edge, where its
 # scan ports are.
 set total 0
+set tied_nets {}
 dict for {clock chains} $::env(SCAN_CHAINS) {
   if {![dict exists $members $clock]} {
     utl::error FLW 921 "no scan flops on clock $clock"
@@ -63,26 +64,13 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     # Drive scan_out from the last flop through a buffer at the pin, in
     # place of the constant that the RTL ties it to. At the pin the buffer
     # drives the wire beyond it, which at the top can run through a channel
-    # without rows.
+    # without rows. The port gets a net of its own, because the constant may
+    # drive several scan outputs on one net once synthesis has shared it.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set out_net [$out_port getNet]
-
-    # Give the port a net of its own where the constant drove several scan
-    # outputs on one net, as it does once the buffers behind the tie cells
-    # are removed.
-    if {[llength [$out_net getBTerms]] > 1} {
-      set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-      $out_port connect $out_net
-    }
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-    }
+    set tied_net [$out_port getNet]
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $out_port connect $out_net
+    lappend tied_nets $tied_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
@@ -101,6 +89,33 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     incr k
   }
 }
+# Remove the constants that no longer drive anything
+foreach tied_net [lsort -unique $tied_nets] {
+  if {[llength [$tied_net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$tied_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  foreach iterm $drivers {
+    set driver [$iterm getInst]
+    if {![string match TIE* [[$driver getMaster] getName]] && ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 925 "[$driver getName] drives the scan output's old net and is neither a tie cell nor a buffer"
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $tied_net
+}
+
 utl::info FLW 923 "scan stitch: $total flops in [llength [concat {*}[dict values $::env(SCAN_CHAINS)]]] chains"
 
 # Connect the supplies of the new scan-out buffers

@@ -29,9 +29,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-# Buffer every input, so that a neighbour's flop drives one small pin as
-# the port budgets assume, and not the whole fan-out behind it.
-export BUFFER_PORTS_ARGS     = -inputs
+# Buffer every port, so that a neighbour's flop drives one small pin as the
+# port budgets assume, and the port select behind core_data drives only its
+# buffer.
+export BUFFER_PORTS_ARGS     = -inputs -outputs
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
