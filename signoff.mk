@@ -14,7 +14,10 @@ signoff-rxq_slice: gds-rxq_slice
 	$(MAKE) --no-print-directory views-rxq_slice
 	$(SIGNOFF) run signoff/rxq_slice.toml -j $(SIGNOFF_THREADS)
 
-signoff-rxq_alloc: gds-rxq_alloc views-rxq_alloc
+# The allocator's hold ECO likewise runs before its views
+signoff-rxq_alloc: gds-rxq_alloc
+	$(MAKE) --no-print-directory eco-rxq_alloc
+	$(MAKE) --no-print-directory views-rxq_alloc
 	$(SIGNOFF) run signoff/rxq_alloc.toml -j $(SIGNOFF_THREADS)
 
 signoff-rxq: gds-rxq

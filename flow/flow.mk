@@ -16,8 +16,10 @@ TOP_OUTLINE ?= base
 variant_of = $(if $(filter rxq,$(1)),$(TOP_OUTLINE),base)
 
 # Keep DFFHQx4 out, because it has no scan twin, and let repair size the
-# scan flops and clock gates, which the platform's own list bars.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# scan flops and clock gates, which the platform's own list bars. Keep the
+# SLVT clock gates out too: repair took them for the gates' enable checks,
+# and their leakage stays on while the clocks are gated off.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7_75t_SL
 
 FLOW_THREADS ?= 4
 
@@ -146,13 +148,33 @@ CHECK_LEVELS ?= rxq_slice
 check-floorplan:
 	python3 scripts/check_floorplan.py --pnr $(PNR_DIR) --flow $(FLOW_DIR) --outline $(TOP_OUTLINE) $(CHECK_LEVELS)
 
-# Mend the clock-pin slew on a partition's routed layout, then finish it
-# again as the flow's finish stage does, into the same final files.
-define eco_rules
-.PHONY: eco-$(1)
-eco-$(1):
-	$$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/eco_clock_slew.tcl RUN_LOG_NAME_STEM=eco_clock_slew)
-	$$(call run_flow,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# Mend a partition's routed layout by ECO, then finish it again as the
+# flow's finish stage does, into the same final files: the slice's clock-pin
+# slew, and the allocator's last hold misses, which the open timer finds one
+# corner a session, as sign-off times them, on the exported routed layout.
+ECO_TIMER ?= openroad -exit -no_init -threads $(FLOW_THREADS)
+eco_log = $(PNR_DIR)/$(1)/logs/asap7/$(1)/$(call variant_of,$(1))/$(2).log
+
+define eco_hold_find
+	cd $(call results_of,$(1)) && FLOW_HOME=$(FLOW_HOME) ECO_CORNER=$(2) ECO_LIST=eco_hold_ends.txt \
+	  ECO_DEF=eco_hold_input.def ECO_SPEF=eco_hold_input.spef ECO_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
+	  $(ECO_TIMER) $(FLOW_DIR)/common/eco_hold_find.tcl > $(call eco_log,$(1),eco_hold_find_$(2)) 2>&1 \
+	  || { tail -5 $(call eco_log,$(1),eco_hold_find_$(2)); exit 1; }
+	grep '^eco hold:' $(call eco_log,$(1),eco_hold_find_$(2))
 endef
 
-$(foreach level,rxq_slice rxq_alloc,$(eval $(call eco_rules,$(level))))
+define eco_finish
+	$(call run_flow,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+endef
+
+.PHONY: eco-rxq_slice eco-rxq_alloc
+eco-rxq_slice:
+	$(call run_flow,rxq_slice,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_clock_slew.tcl RUN_LOG_NAME_STEM=eco_clock_slew)
+	$(call eco_finish,rxq_slice)
+
+eco-rxq_alloc:
+	$(call run_flow,rxq_alloc,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_export ECO_HOLD_STEP=export)
+	$(call eco_hold_find,rxq_alloc,FF)
+	$(call eco_hold_find,rxq_alloc,SS)
+	$(call run_flow,rxq_alloc,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fix ECO_HOLD_STEP=fix)
+	$(call eco_finish,rxq_alloc)
