@@ -7,15 +7,15 @@ rxq_slice,bench_pop_latency_max,5
 rxq_slice,bench_steady_end_ns,9664
 rxq_slice,bench_steady_start_ns,704
 rxq_slice,bench_steal_latency_max,9
-rxq_slice,cell_area_um2,3683.71
+rxq_slice,cell_area_um2,3733.85
 rxq_slice,core_area_um2,6198.48
 rxq_slice,die_area_um2,7838.21
 rxq_slice,excepted_endpoints,0
 rxq_slice,exceptions,2
-rxq_slice,hold_slack_ns,0.01067
+rxq_slice,hold_slack_ns,0.010028
 rxq_slice,period_ns,1.119
-rxq_slice,power_mw,21.954
-rxq_slice,setup_slack_ns,0.091784
+rxq_slice,power_mw,21.9591
+rxq_slice,setup_slack_ns,0.104476
 rxq_slice,synth_cells,21461
 rxq_slice,timed_endpoints,17320
-rxq_slice,wire_length_um,200595
+rxq_slice,wire_length_um,200339
