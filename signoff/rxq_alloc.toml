@@ -103,3 +103,9 @@ input_ns = [-0.055, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [-0.055, 4.0]
+
+# the allocator alone, for a reset in each cycle of a grant
+[[extra_bench]]
+top = "rxq_alloc_tb"
+files = ["tb/rxq_alloc_tb.sv"]
+plusargs = ["+test=grant_reset"]
