@@ -214,3 +214,65 @@ one, hold -90.6 ps (-20.5 ns in all) at the slow corner, utilisation
 kinds. The repair turned the scan-out buffers into hold cells. Run 7 was made
 once more after the stitch began to connect the supplies of its buffers,
 with the same figures.
+
+Late ready and hold ECO
+-----------------------
+
+The first whole sign-off run of run 7 failed hold at -67.3 ps (SS) and
+-63.9 ps (FF) from ``core_ready`` into the port buffers. ``core_ready``
+reached the port state, the head registers' data select, the pop
+counters and the steal tracking through up to a dozen gates, so its long
+branches kept 41 to 50 ps of setup slack at the port while its short ones
+needed 60 to 80 ps of padding. The RTL now works out each port's next
+state for a stall and for a transfer from registers and writes, and the
+ready selects between them at the last gate (see the plan, section Steal
+allocator). Its paths from the port are now three to five cells, with 100
+to 270 ps of setup slack.
+
+Run 8 (alloc-15 in the runs table) is that netlist with every input and output port buffered and the
+scan outputs on nets of their own. Run 9 (alloc-16) also bars the SLVT clock gates.
+The layout timer still showed the fast corner's ``core_ready`` ends 48 ps
+short, where sign-off found 12.5 ps on 24 ends: it picks the register
+that the port budgets count from for both corners at once, and sign-off
+for each corner alone. ``make eco-rxq_alloc`` therefore finds the ends
+under 6 ps of hold slack in the open timer, one corner a session, pads
+each with the smallest hold cell that covers it where setup at SS keeps
+10 ps, and routes and finishes again. On run 9 it listed 57 ends and
+placed 57 pads, and detailed routing ended with no violation.
+
+.. list-table:: Sign-off slack, electrical and structure checks (``--only``)
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold (ps)
+     - Hold ends missing
+     - Unbuffered ports
+     - Scan outputs
+   * - 7 (first whole run)
+     - +30.2
+     - -67.3 SS, -63.9 FF
+     - 15 SS
+     - 102
+     - ``scan_out[1]`` doubly driven
+   * - 8
+     - +26.9
+     - +4.5
+     - 0
+     - 0
+     - pass
+   * - 9
+     - +26.6
+     - -12.5 FF
+     - 24 FF, and 4 outputs by 3.2 ps
+     - 0
+     - pass
+   * - 9 with the hold ECO
+     - +10.2
+     - +4.2
+     - 0
+     - 0
+     - pass
+
+Run 9 stands, because its clock gates leak less; run 8 passed without an
+ECO but kept 222 SLVT clock gates.

@@ -160,3 +160,12 @@ Signoff was not run on the slice. The SRAM timing rests on its
 typical-only view with the 10 % derate, so every figure through the SRAMs
 is an estimate. Register skew was judged by the tree builder's figures
 only.
+
+SLVT clock gates barred
+-----------------------
+
+Run slice-13 rebuilt the slice from its netlist with the SLVT clock gates
+barred (``FLOW_DONT_USE``), since they leak while their clocks are off, and
+with the clock-slew ECO. It uses 59 clock gates, all LVT but two RVT. Its
+whole sign-off run gives SIGNOFF PASS at setup +104.5 ps, hold +10.0 ps and
+21.96 mW (runs/signoff.csv).

@@ -61,3 +61,8 @@ top-9,rxq,5_1_grt,aimed,-0.240,-49.867,-0.063,1959,,1940.1,75.6,route_top.rst
 top-9,rxq,6_final,aimed,-0.174,-30.019,-0.055,1959,0,1940.1,75.6,route_top.rst
 slice-eco-1,rxq_slice,6_final_eco,signoff,0.092,0.000,0.011,0,0,3683.7,78.2,eco_clock_slew.rst
 alloc-14,rxq_alloc,6_final,signoff,0.030,0.000,-0.067,,0,12599.5,63.4,route_alloc.rst
+alloc-15,rxq_alloc,3_place,aimed,0.020,0.000,-0.069,,,10871.1,54.4,route_alloc.rst
+alloc-15,rxq_alloc,6_final,signoff,0.027,0.000,0.005,,0,,,route_alloc.rst
+alloc-16,rxq_alloc,6_final,signoff,0.027,0.000,-0.013,,0,,,route_alloc.rst
+alloc-16-eco,rxq_alloc,6_final_eco,signoff,0.010,0.000,0.004,,0,,,route_alloc.rst
+slice-13,rxq_slice,6_final_eco,signoff,0.104,0.000,0.010,,0,3733.9,,route_slice.rst

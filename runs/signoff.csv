@@ -1,4 +1,24 @@
 name,figure,value
+rxq_alloc,bench_cycles,11151
+rxq_alloc,bench_idle_end_ns,4848
+rxq_alloc,bench_idle_start_ns,368
+rxq_alloc,bench_ingress_per_kcycle,1000
+rxq_alloc,bench_pop_latency_max,5
+rxq_alloc,bench_steady_end_ns,9664
+rxq_alloc,bench_steady_start_ns,704
+rxq_alloc,bench_steal_latency_max,9
+rxq_alloc,cell_area_um2,12534.9
+rxq_alloc,core_area_um2,19978.7
+rxq_alloc,die_area_um2,20326.5
+rxq_alloc,excepted_endpoints,0
+rxq_alloc,exceptions,2
+rxq_alloc,hold_slack_ns,0.004226
+rxq_alloc,period_ns,1.119
+rxq_alloc,power_mw,5.15979
+rxq_alloc,setup_slack_ns,0.010198
+rxq_alloc,synth_cells,46597
+rxq_alloc,timed_endpoints,86106
+rxq_alloc,wire_length_um,698659
 rxq_slice,bench_cycles,11151
 rxq_slice,bench_idle_end_ns,4848
 rxq_slice,bench_idle_start_ns,368
