@@ -70,3 +70,74 @@ bench-sim: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
 bench-sim-random: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CELLS)
 	$(call bench_run,sim_random,$(POPPY) sim --top $(BENCH_TOP) --threads 4 --seed $$seed --two-state=random:$$seed \
 	  --two-state-module rxq --cache $(BENCH_DIR)/sim_cache $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES))
+
+# Activity of the final netlists
+
+ACTIVITY_DIR ?= build/idlepower
+ACTIVITY_NETLIST_rxq ?= build/pnr/rxq/results/asap7/rxq/base/6_final.v
+ACTIVITY_NETLIST_rxq_slice ?= build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.v
+ACTIVITY_NETLIST_rxq_alloc ?= build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.v
+ACTIVITY_NETLISTS = $(strip $(foreach level,rxq rxq_slice rxq_alloc,$(ACTIVITY_NETLIST_$(level))))
+ACTIVITY_SCOPE ?= rxq_tb.dut
+ACTIVITY_KIT_CELLS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+ACTIVITY_CELLS = $(addprefix $(ACTIVITY_DIR)/cells/,primitives.v cells_R.v cells_L.v cells_SL.v)
+
+# A level whose netlist variable is empty stays RTL. The RTL file of each
+# module that a netlist defines is left out.
+activity_modules = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(ACTIVITY_NETLISTS))
+ACTIVITY_SOURCES = $(filter-out $(patsubst %,$(BENCH_RTL_DIR)/%.sv,$(activity_modules)),$(BENCH_RTL)) \
+  $(ACTIVITY_NETLISTS) $(BENCH_SOURCES)
+
+# Simulate in steps of 100 fs, because at the bench's 1 ps half of the
+# 1.119 ns period rounds to 560 ps. Times given to the simulator are then
+# in these steps.
+ACTIVITY_SIM = $(POPPY) sim --top $(BENCH_TOP) --threads 4 --seed 1 -nospecify --timescale-override 1ns/100fs \
+  --cache $(ACTIVITY_DIR)/sim_cache -f $(ACTIVITY_DIR)/sources.f
+ACTIVITY_STEPS_PER_PS := 10
+
+.PHONY: activity-sources
+.PRECIOUS: $(ACTIVITY_DIR)/sim/%.log $(ACTIVITY_DIR)/sim/%.saif
+
+$(ACTIVITY_CELLS) &: tools/cell_models.awk
+	@mkdir -p $(dir $@)
+	rm -f $(ACTIVITY_CELLS)
+	awk -v directory=$(dir $@) -f $< $(wildcard $(ACTIVITY_KIT_CELLS)/asap7sc7p5t_*.v) $(ACTIVITY_KIT_CELLS)/empty.v
+	@for file in $(ACTIVITY_CELLS); do test -s $$file || { echo "FAIL: no cell models in $$file"; exit 1; }; done
+
+# Copy the sources and netlists, so that both runs of a test simulate the
+# same files while the tree changes
+activity-sources: $(ACTIVITY_CELLS)
+	@test -n "$(ACTIVITY_NETLISTS)" || { echo "FAIL: no final netlist given"; exit 1; }
+	@for netlist in $(ACTIVITY_NETLISTS); do \
+	  test -s $$netlist || { echo "FAIL: final netlist $$netlist not found"; exit 1; }; \
+	  echo "activity: netlist $$netlist"; \
+	done
+	@rm -rf $(ACTIVITY_DIR)/sources
+	@for file in $(ACTIVITY_SOURCES); do \
+	  mkdir -p $(ACTIVITY_DIR)/sources/$$(dirname $$file) && cp $$file $(ACTIVITY_DIR)/sources/$$file || exit 1; \
+	done
+	@printf '%s\n' $(ACTIVITY_CELLS) $(addprefix $(ACTIVITY_DIR)/sources/,$(ACTIVITY_SOURCES)) > $(ACTIVITY_DIR)/sources.f
+
+# Run the bench on the netlists once, and keep the log only if it passes
+$(ACTIVITY_DIR)/sim/%.log: activity-sources
+	@mkdir -p $(dir $@)
+	@echo "activity: +test=$* on the netlists"
+	@$(ACTIVITY_SIM) +test=$* +seed=1 +period_ns=$(BENCH_PERIOD) > $@.run 2> $@.err; code=$$?; \
+	  if [ $$code -ne 0 ] || [ "$$(tail -n 1 $@.run)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $@.run; then \
+	    echo "FAIL: +test=$* on the netlists (exit $$code): $$(grep -h -m1 -E 'BENCH FAIL|ERROR|error' $@.run $@.err)"; exit 1; fi
+	@mv $@.run $@
+
+# Record the activity over the window alone: from its start to its end,
+# where the run is cut off. The window file holds both times in ps. Dots
+# and dollars in instance names are then unescaped, because the power tool
+# reads them so.
+$(ACTIVITY_DIR)/sim/%.saif: $(ACTIVITY_DIR)/sim/%.window
+	@echo "activity: +test=$* from $$(cut -d' ' -f1 $<) ps to $$(cut -d' ' -f2 $<) ps under $(ACTIVITY_SCOPE)"
+	@read start end < $<; \
+	  $(ACTIVITY_SIM) +test=$* +seed=1 +period_ns=$(BENCH_PERIOD) --activity $@.raw --activity-scope $(ACTIVITY_SCOPE) \
+	    --activity-from $$((start * $(ACTIVITY_STEPS_PER_PS))) -timeout $$((end * $(ACTIVITY_STEPS_PER_PS))) \
+	    --status $(@:.saif=.status) --status-ended > $(@:.saif=_window.log) 2> $(@:.saif=_window.err); \
+	  if ! grep -q '^timeout ' $(@:.saif=.status) || grep -q -E 'BENCH FAIL|ERROR' $(@:.saif=_window.log); then \
+	    echo "FAIL: +test=$* did not run to the end of its window: $$(tr '\n' ' ' < $(@:.saif=.status))"; exit 1; fi
+	@sed 's/\\\([.$$]\)/\1/g' $@.raw > $@
+	@rm $@.raw
