@@ -11,6 +11,9 @@ set activity ""
 set idle ""
 set full ""
 set scope ""
+set spef ""
+set period_ns ""
+set min_annotation 0.0
 set out ""
 set leakage_limit 8.0
 set idle_limit 15.0
@@ -25,6 +28,9 @@ while {[llength $options]} {
     -idle {set idle $value}
     -full {set full $value}
     -scope {set scope $value}
+    -spef {set spef $value}
+    -period_ns {set period_ns $value}
+    -min_annotation {set min_annotation $value}
     -out {set out $value}
     -leakage_limit {set leakage_limit $value}
     -idle_limit {set idle_limit $value}
@@ -35,7 +41,7 @@ while {[llength $options]} {
   }
 }
 if {$level eq "" || $design eq ""} {
-  puts "FAIL: no level or design given (LEAKAGE_ARGS: -level NAME -design FILE \[-lef FILE\] \[-sdc FILE\] \[-activity FILE | -idle FILE -full FILE\] \[-scope PATH\] \[-out DIR\])"
+  puts "FAIL: no level or design given (LEAKAGE_ARGS: -level NAME -design FILE \[-lef FILE\] \[-sdc FILE\] \[-activity FILE | -idle FILE -full FILE\] \[-scope PATH\] \[-spef FILE\] \[-period_ns NS\] \[-min_annotation PERCENT\] \[-out DIR\])"
   exit 1
 }
 if {($idle eq "") != ($full eq "")} {
@@ -46,7 +52,7 @@ if {$idle ne "" && $activity ne ""} {
   puts "FAIL: -activity and -idle/-full exclude each other"
   exit 1
 }
-foreach file [list $design $sdc $activity $idle $full {*}$extra_lefs] {
+foreach file [list $design $sdc $activity $idle $full $spef {*}$extra_lefs] {
   if {$file ne "" && ![file readable $file]} {
     puts "FAIL: $level: $file not found"
     exit 1
@@ -122,17 +128,72 @@ if {![llength [all_clocks]]} {
   exit 1
 }
 
-# Estimate wires from the placement. A netlist has no wires, so its
-# switching power is that of the pins alone.
-if {$placed} {
+# Hold the simulated clock to the constraint's, because an activity file
+# gives toggles per second while the clock network takes its own period.
+if {$period_ns ne ""} {
+  set clock [get_clocks -quiet clk]
+  if {![llength $clock]} {
+    puts "FAIL: $level: no clock clk to compare with the simulated period"
+    exit 1
+  }
+  set constrained [expr {[get_property $clock period] / 1000.0}]
+  if {abs($constrained - $period_ns) > 0.001 * $constrained} {
+    puts [format "FAIL: %s: activity simulated at %.4f ns, the constraints give clk %.4f ns" $level $period_ns $constrained]
+    exit 1
+  }
+  puts [format "clk at %.4f ns in the constraints and the simulation" $constrained]
+}
+
+# Read the extracted parasitics into both corners, else estimate wires
+# from the placement. A netlist has no wires, so its switching power is
+# that of the pins alone.
+if {$spef ne ""} {
+  foreach corner {ss tt} {
+    if {[catch {read_spef -corner $corner $spef} message]} {
+      puts "FAIL: $level: cannot read $spef: $message"
+      exit 1
+    }
+  }
+  set report $out/parasitics.rpt
+  report_parasitic_annotation -report_unannotated > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    puts "FAIL: $level: no count of unannotated drivers in $report"
+    exit 1
+  }
+
+  # An output that drives no net, such as the spare carry of an adder,
+  # has no wire to annotate.
+  set bare 0
+  set section ""
+  foreach line [split $text \n] {
+    if {[string match "Found *" $line]} {
+      set section [lindex $line 2]
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $pin] || ([llength $net] && $net ne "NULL")} {
+        incr bare
+      }
+    }
+  }
+  if {$bare > 0} {
+    puts "FAIL: $level: $spef leaves $bare drivers without parasitics (see $report)"
+    exit 1
+  }
+  puts "parasitics from $spef on every driver of a net"
+} elseif {$placed} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 
 # Read one activity file, VCD or SAIF by its extension. A file that
-# annotates no pin, as with a wrong scope, fails.
+# annotates no pin, as with a wrong scope, fails, and so does one that
+# annotates less than the given share of pins.
 proc read_activity {file run} {
-  global level scope out
+  global level scope out min_annotation
   set arguments {}
   if {$scope ne ""} {
     set arguments [list -scope $scope]
@@ -152,6 +213,17 @@ proc read_activity {file run} {
   puts -nonewline $text
   if {![regexp -line "^$kind\\s+(\\d+)" $text -> annotated] || $annotated == 0} {
     puts "FAIL: $level: $file annotates no pin under scope \"$scope\""
+    exit 1
+  }
+  if {![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+    puts "FAIL: $level: no count of unannotated pins in $report"
+    exit 1
+  }
+  set share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+  if {$share < $min_annotation} {
+    report_activity_annotation -report_unannotated > $out/unannotated_$run.rpt
+    puts [format "FAIL: %s: %s annotates %.2f%% of pins, at least %.2f%% needed (see %s)" \
+      $level $file $share $min_annotation $out/unannotated_$run.rpt]
     exit 1
   }
 }
@@ -272,6 +344,38 @@ proc leakage_split {corner expected} {
   return $macros
 }
 
+# Write the power of every standard cell, with the net that clocks it,
+# so that you can see what dominates a run.
+proc instance_power {corner run} {
+  global cells clock_nets
+  if {![info exists cells]} {
+    set cells {}
+    set clock_nets {}
+    foreach inst [get_cells -hierarchical *] {
+      if {[get_property $inst is_hierarchical] || ![string match *_ASAP7_75t_* [get_property $inst ref_name]]} {
+        continue
+      }
+      set clock_net ""
+      set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
+      if {[llength $clock_pin] == 1} {
+        set clock_net [get_full_name [get_nets -quiet -of_objects $clock_pin]]
+      }
+      lappend cells $inst
+      lappend clock_nets $clock_net
+    }
+  }
+  set scene [sta::find_scene $corner]
+  set handle [open $::out/instances_${run}_$corner.tsv w]
+  puts $handle "instance\tmaster\tclock_net\tinternal_uW\tswitching_uW\tleakage_uW\ttotal_uW"
+  foreach inst $cells clock_net $clock_nets {
+    set master [get_property $inst ref_name]
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    puts $handle [format "%s\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" [get_full_name $inst] $master $clock_net \
+      [expr {1e6 * $internal}] [expr {1e6 * $switching}] [expr {1e6 * $leakage}] [expr {1e6 * $total}]]
+  }
+  close $handle
+}
+
 # Full load, from the activity file or from a default activity
 if {$idle ne ""} {
   set activity $full
@@ -288,6 +392,9 @@ set failures 0
 foreach corner {ss tt} {
   puts "full load at [string toupper $corner]"
   lassign [corner_power $corner full] leakage($corner) power(full,$corner)
+  if {$idle ne ""} {
+    instance_power $corner full
+  }
   set macros [leakage_split $corner $leakage($corner)]
   puts [format "LEAKAGE %s %s %.4f" $level $corner $leakage($corner)]
   puts [format "POWER %s %s %.4f" $level $corner $power(full,$corner)]
@@ -313,6 +420,8 @@ if {$idle ne ""} {
   foreach corner {ss tt} {
     puts "idle at [string toupper $corner]"
     lassign [corner_power $corner idle] idle_leakage power(idle,$corner)
+    instance_power $corner idle
+    puts [format "LEAKAGE_IDLE %s %s %.4f" $level $corner $idle_leakage]
     puts [format "POWER_IDLE %s %s %.4f" $level $corner $power(idle,$corner)]
     set ratio [expr {$power(full,$corner) > 0 ? 100.0 * $power(idle,$corner) / $power(full,$corner) : 100.0}]
     puts [format "IDLE_RATIO %s %s %.2f" $level $corner $ratio]

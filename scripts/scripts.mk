@@ -34,6 +34,12 @@ vt-share:
 	  VT_SHARE_ARGS="$(foreach level,$(SCRIPTS_LEVELS),-level $(level) $(call database_of,$(level))) $(partition_lefs)" \
 	  $(SCRIPTS_EXE) scripts/vt_share.tcl 2>&1 | tee $(SCRIPTS_OUT)/vt_share.log
 
+# Outline at the utilisation targets, from the routed partitions, for the
+# plan's section on the outline at RTL freeze
+.PHONY: outline
+outline:
+	python3 scripts/outline.py --pnr $(SCRIPTS_PNR) --flow flow --out doc/outline_table.rst
+
 # Leakage at SS and TT of each level, from the activity file in
 # LEAKAGE_ACTIVITY_<level> if one is given
 leakage: $(addprefix leakage-,$(SCRIPTS_LEVELS))
@@ -58,7 +64,8 @@ $(addprefix leakage-,$(SCRIPTS_LEVELS)): leakage-%:
 	  $(SCRIPTS_EXE) scripts/leakage.tcl 2>&1 | tee $(SCRIPTS_OUT)/$*/leakage.log
 
 # Idle against full-load power of each level, from the idle run and the
-# sustained workload of the testbench (IDLE_ACTIVITY, FULL_ACTIVITY)
+# sustained workload of the testbench (IDLE_ACTIVITY, FULL_ACTIVITY), with
+# more options of the script in IDLE_POWER_ARGS
 idle-power: $(addprefix idle-power-,$(SCRIPTS_LEVELS))
 
 $(addprefix idle-power-,$(SCRIPTS_LEVELS)): idle-power-%:
@@ -67,12 +74,120 @@ $(addprefix idle-power-,$(SCRIPTS_LEVELS)): idle-power-%:
 	@test -n "$(call database_of,$*)" || { echo "FAIL: no database of $* under $(SCRIPTS_PNR)/$* or $(SCRIPTS_SYNTH)/$*"; exit 1; }
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) \
 	  LEAKAGE_ARGS="-level $* -design $(call database_of,$*) $(call lefs_of,$*) -sdc constraints/$*_func.sdc \
-	    -idle $(IDLE_ACTIVITY) -full $(FULL_ACTIVITY) -scope $(ACTIVITY_SCOPE_$*) -out $(SCRIPTS_OUT)/$*/idle" \
+	    -idle $(IDLE_ACTIVITY) -full $(FULL_ACTIVITY) -scope $(ACTIVITY_SCOPE_$*) -out $(SCRIPTS_OUT)/$*/idle $(IDLE_POWER_ARGS)" \
 	  $(SCRIPTS_EXE) scripts/leakage.tcl 2>&1 | tee $(SCRIPTS_OUT)/$*/idle_power.log
+
+# Idle against full load from the final netlists. The bench runs on the
+# netlists in ACTIVITY_NETLIST_<level> (see tools/sim.mk), and each level
+# is measured on the layout and parasitics written beside its netlist.
+# Note that the top is measured on its own cells alone.
+ACTIVITY_RUNS            := idle workload
+ACTIVITY_FIGURE_idle     := idle
+ACTIVITY_FIGURE_workload := steady
+IDLE_POWER_OUT           := $(ACTIVITY_DIR)/power
+IDLE_POWER_INSTANCES     := rxq rxq_alloc:u_alloc rxq_slice:u_slice0 rxq_slice:u_slice1 rxq_slice:u_slice2 rxq_slice:u_slice3
+ACTIVITY_DEF_rxq         ?= $(ACTIVITY_NETLIST_rxq:.v=.def)
+ACTIVITY_DEF_rxq_slice   ?= $(ACTIVITY_NETLIST_rxq_slice:.v=.def)
+ACTIVITY_DEF_rxq_alloc   ?= $(ACTIVITY_NETLIST_rxq_alloc:.v=.def)
+ACTIVITY_SPEF_rxq        ?= $(ACTIVITY_NETLIST_rxq:.v=.spef)
+ACTIVITY_SPEF_rxq_slice  ?= $(ACTIVITY_NETLIST_rxq_slice:.v=.spef)
+ACTIVITY_SPEF_rxq_alloc  ?= $(ACTIVITY_NETLIST_rxq_alloc:.v=.spef)
+ACTIVITY_LAYOUTS         := $(ACTIVITY_DIR)/layouts
+ACTIVITY_LAYOUT_FILES     = $(foreach level,rxq rxq_slice rxq_alloc,$(ACTIVITY_DEF_$(level)) $(ACTIVITY_SPEF_$(level))) \
+  $(foreach partition,rxq_slice rxq_alloc,$(call pnr_results_of,$(partition))/$(partition).lef)
+
+.PHONY: idle-power-run activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
+.PRECIOUS: $(ACTIVITY_DIR)/sim/%.window
+
+# Copy the layouts, parasitics and abstracts just after the netlists, and
+# check that no netlist changed in between, so that power is read from the
+# layouts that were simulated while the flow writes new ones
+activity-layouts: activity-sources
+	@rm -rf $(ACTIVITY_LAYOUTS)
+	@for file in $(ACTIVITY_LAYOUT_FILES); do \
+	  test -s $$file || { echo "FAIL: $$file not found"; exit 1; }; \
+	  mkdir -p $(ACTIVITY_LAYOUTS)/$$(dirname $$file) && cp $$file $(ACTIVITY_LAYOUTS)/$$file || exit 1; \
+	done
+	@for netlist in $(ACTIVITY_NETLISTS); do \
+	  cmp -s $$netlist $(ACTIVITY_DIR)/sources/$$netlist || { echo "FAIL: $$netlist changed while it was copied"; exit 1; }; \
+	done
+
+# Take the window from the FIGURE lines of the plain run, in ps
+$(ACTIVITY_DIR)/sim/%.window: $(ACTIVITY_DIR)/sim/%.log
+	@awk -v name=$(ACTIVITY_FIGURE_$*) ' \
+	  $$1 == "FIGURE" && $$2 == name "_start_ns" { start = $$3 } \
+	  $$1 == "FIGURE" && $$2 == name "_end_ns" { end = $$3 } \
+	  END { if (start == "" || end == "" || end <= start) { print "FAIL: no " name " window in $<" > "/dev/stderr"; exit 1 } \
+	    printf "%d %d\n", 1000 * start, 1000 * end }' $< > $@ || { rm -f $@; exit 1; }
+
+# Check that the activity run repeats the plain run up to its cut, covers
+# the window and has clk toggling at the bench's period
+$(addprefix activity-check-,$(ACTIVITY_RUNS)): activity-check-%: $(ACTIVITY_DIR)/sim/%.saif
+	@lines=$$(wc -l < $(ACTIVITY_DIR)/sim/$*_window.log); \
+	  test $$lines -gt 0 && head -n $$lines $(ACTIVITY_DIR)/sim/$*.log | cmp -s - $(ACTIVITY_DIR)/sim/$*_window.log || \
+	    { echo "FAIL: the activity run of $* departs from its plain run (see $(ACTIVITY_DIR)/sim/$*_window.log)"; exit 1; }
+	@read start end < $(ACTIVITY_DIR)/sim/$*.window; \
+	  awk -v start=$$start -v end=$$end -v period=$$(awk "BEGIN { print 1000 * $(BENCH_PERIOD) }") ' \
+	    /^\(TIMESCALE / { scale = $$2 * ($$3 ~ /^fs/ ? 0.001 : $$3 ~ /^ns/ ? 1000 : 1) } \
+	    /^\(DURATION / { duration = $$2 * scale } \
+	    /^\(clk \(/ { toggles = $$(NF) + 0; exit } \
+	    END { if (duration < end - start - period || duration > end - start) { \
+	        printf "FAIL: $< lasts %d ps, the window %d ps\n", duration, end - start; exit 1 } \
+	      expected = 2 * duration / period; \
+	      if (toggles < expected - 2 || toggles > expected + 2) { \
+	        printf "FAIL: clk toggles %d times in $<, %d at %d ps\n", toggles, expected, period; exit 1 } \
+	      printf "activity: $< covers %d ps, clk toggles %d times at %d ps\n", duration, toggles, period }' $<
+
+# Measure every instance, and sum the block with its four slices. The
+# ratio is of total standard-cell power, leakage included, as the limit
+# is set on standard-cell power. A check that could not run leaves no
+# figures and fails the sum.
+idle_power_level    = $(firstword $(subst :, ,$(1)))
+idle_power_instance = $(or $(word 2,$(subst :, ,$(1))),$(1))
+idle_power_scope    = rxq_tb/dut$(if $(word 2,$(subst :, ,$(1))),/$(word 2,$(subst :, ,$(1))))
+
+idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
+	@mkdir -p $(IDLE_POWER_OUT)
+	@status=0; \
+	$(foreach entry,$(IDLE_POWER_INSTANCES),\
+	  echo "idle power of $(call idle_power_instance,$(entry)) ($(call idle_power_level,$(entry)))"; \
+	  $(MAKE) --no-print-directory idle-power-$(call idle_power_level,$(entry)) \
+	    IDLE_ACTIVITY=$(ACTIVITY_DIR)/sim/idle.saif FULL_ACTIVITY=$(ACTIVITY_DIR)/sim/workload.saif \
+	    ACTIVITY_SCOPE_$(call idle_power_level,$(entry))=$(call idle_power_scope,$(entry)) \
+	    SCRIPTS_OUT=$(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)) \
+	    SCRIPTS_PNR=$(ACTIVITY_LAYOUTS)/$(SCRIPTS_PNR) \
+	    DATABASE_$(call idle_power_level,$(entry))=$(ACTIVITY_LAYOUTS)/$(ACTIVITY_DEF_$(call idle_power_level,$(entry))) \
+	    IDLE_POWER_ARGS="-spef $(ACTIVITY_LAYOUTS)/$(ACTIVITY_SPEF_$(call idle_power_level,$(entry))) \
+	      -period_ns $(BENCH_PERIOD) -min_annotation 100" \
+	    > $(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS|LEAKAGE|POWER|IDLE_RATIO|LEAKAGE_SHARE)' $(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log;) \
+	set -o pipefail; awk -v limit=15 -v instances="$(foreach entry,$(IDLE_POWER_INSTANCES),$(call idle_power_instance,$(entry)))" ' \
+	  FNR == 1 { name = FILENAME; sub(/.*\//, "", name); sub(/\.log$$/, "", name) } \
+	  $$1 == "POWER" || $$1 == "POWER_IDLE" || $$1 == "LEAKAGE" || $$1 == "LEAKAGE_IDLE" { value[name, $$1, $$3] = $$4; seen[name, $$1, $$3] = 1 } \
+	  END { count = split(instances, names, " "); split("POWER POWER_IDLE LEAKAGE LEAKAGE_IDLE", keys, " "); failed = 0; \
+	    printf "%-10s %-6s %10s %10s %8s %12s %12s %12s\n", "instance", "corner", "full mW", "idle mW", "ratio %", "leak full mW", "leak idle mW", "dynamic %"; \
+	    for (c = 1; c <= 2; c++) { corner = (c == 1 ? "ss" : "tt"); \
+	      for (k = 1; k <= 4; k++) sum[keys[k]] = 0; \
+	      for (i = 1; i <= count; i++) { \
+	        for (k = 1; k <= 4; k++) { if (!((names[i], keys[k], corner) in seen)) { printf "FAIL: no %s %s figure of %s\n", keys[k], corner, names[i]; exit 1 } \
+	          sum[keys[k]] += value[names[i], keys[k], corner] } \
+	        row(names[i], corner, value[names[i], "POWER", corner], value[names[i], "POWER_IDLE", corner], \
+	          value[names[i], "LEAKAGE", corner], value[names[i], "LEAKAGE_IDLE", corner]) } \
+	      ratio = row("overall", corner, sum["POWER"], sum["POWER_IDLE"], sum["LEAKAGE"], sum["LEAKAGE_IDLE"]); \
+	      printf "IDLE_RATIO overall %s %.2f\n", corner, ratio; \
+	      if (ratio > limit) { printf "FAIL: idle power of the block at %s is %.2f%% of full load, over %d%%\n", toupper(corner), ratio, limit; failed = 1 } } \
+	    exit failed } \
+	  function row(name, corner, full, idle, leak_full, leak_idle,   ratio) { ratio = 100 * idle / full; \
+	    printf "%-10s %-6s %10.4f %10.4f %8.2f %12.4f %12.4f %12.2f\n", name, corner, full, idle, ratio, leak_full, leak_idle, \
+	      100 * (idle - leak_idle) / (full - leak_full); return ratio }' \
+	  $(foreach entry,$(IDLE_POWER_INSTANCES),$(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log) \
+	  | tee $(IDLE_POWER_OUT)/idle_power_overall.log || status=1; \
+	exit $$status
 
 # Run each check on its bad input in tests/cases. A case passes only when
 # the check fails with the message that the input provokes.
-SCRIPT_CASES := vt-share-slvt-heavy vt-share-missing-netlist leakage-slvt-buffers leakage-missing-activity leakage-wrong-scope idle-ungated-bank
+SCRIPT_CASES := vt-share-slvt-heavy vt-share-missing-netlist leakage-slvt-buffers leakage-missing-activity leakage-wrong-scope idle-ungated-bank \
+  idle-partial-activity idle-other-period idle-partial-parasitics
 
 case_args_vt-share-slvt-heavy  := VT_SHARE_ARGS="-level slvt_heavy tests/cases/vt_share_slvt_heavy.v"
 case_script_vt-share-slvt-heavy := scripts/vt_share.tcl
@@ -100,6 +215,24 @@ case_args_idle-ungated-bank  := LEAKAGE_ARGS="-level ungated_bank -design tests/
   -full tests/cases/idle_ungated_bank_full.vcd -idle tests/cases/idle_ungated_bank_idle.vcd -scope tb/dut -out $(SCRIPTS_OUT)/cases/ungated_bank"
 case_script_idle-ungated-bank := scripts/leakage.tcl
 case_expect_idle-ungated-bank := FAIL: ungated_bank idle power at SS is .* over
+
+case_args_idle-partial-activity  := LEAKAGE_ARGS="-level ungated_bank -design tests/cases/idle_ungated_bank.v \
+  -full tests/cases/idle_ungated_bank_full.vcd -idle tests/cases/idle_ungated_bank_idle.vcd -scope tb/dut -min_annotation 100 \
+  -out $(SCRIPTS_OUT)/cases/partial_activity"
+case_script_idle-partial-activity := scripts/leakage.tcl
+case_expect_idle-partial-activity := FAIL: ungated_bank: .* annotates .* of pins, at least 100.00% needed
+
+case_args_idle-other-period  := LEAKAGE_ARGS="-level ungated_bank -design tests/cases/idle_ungated_bank.v \
+  -full tests/cases/idle_ungated_bank_full.vcd -idle tests/cases/idle_ungated_bank_idle.vcd -scope tb/dut -period_ns 1.0 \
+  -out $(SCRIPTS_OUT)/cases/other_period"
+case_script_idle-other-period := scripts/leakage.tcl
+case_expect_idle-other-period := FAIL: ungated_bank: activity simulated at 1.0000 ns, the constraints give clk 1.1190 ns
+
+case_args_idle-partial-parasitics  := LEAKAGE_ARGS="-level ungated_bank -design tests/cases/idle_ungated_bank.v \
+  -full tests/cases/idle_ungated_bank_full.vcd -idle tests/cases/idle_ungated_bank_idle.vcd -scope tb/dut \
+  -spef tests/cases/idle_ungated_bank_clock.spef -out $(SCRIPTS_OUT)/cases/partial_parasitics"
+case_script_idle-partial-parasitics := scripts/leakage.tcl
+case_expect_idle-partial-parasitics := FAIL: ungated_bank: .* leaves [0-9]* drivers without parasitics
 
 .PHONY: script-cases $(addprefix case-,$(SCRIPT_CASES))
 script-cases: $(addprefix case-,$(SCRIPT_CASES))
