@@ -27,15 +27,26 @@ namespace eval geometry {
   variable south_channel 10.260
   variable slice_channel 8.208
   variable joint 6.210
-  variable north_gap 1.350
+
+  # North gap: rows for a port buffer (BUFx2, 0.27 um wide) on each of the
+  # 2,176 core pins, which stand 8.4 to the micron along the allocator's
+  # 260.5 um. They fill 2.3 rows, so six rows leave the placer under 40 %
+  # there, with room for upsized and hold buffers. The rows start above the
+  # allocator's row halo and end 0.54 um short of the die's edge.
+  variable north_halo 1.080
+  variable north_rows 6
+  variable north_margin 0.540
+  variable north_gap [expr {$north_halo + 0.27 * $north_rows + $north_margin}]
   variable alloc_x 24.192
   variable slice_x0 31.536
   variable slice_y $south_channel
   variable alloc_y [expr {$slice_y + $slice_height + $joint}]
 
-  # Top outline, 1.35:1. The ring column east of slice 3 ends 1.08 um short
-  # of the east strip, the last 5 % of the width.
-  variable die_width  319.680
+  # Top outline, 1.37:1. The width is a multiple of 8.64 um, so that the
+  # reduced outline, 95 % of it, stays on the 0.432 um grid too. The ring
+  # column east of slice 3 ends 1.08 um short of the east strip, the last
+  # 5 % of the width.
+  variable die_width  328.320
   variable die_height [expr {$alloc_y + $alloc_height + $north_gap}]
   variable reduced_width [expr {0.95 * $die_width}]
 
@@ -94,11 +105,14 @@ proc geometry::areas {level} {
       variable alloc_height
       set width $die_width
       set height $die_height
-      # The core ends at the allocator's north edge, so the gap above it
-      # holds only the wires from the core pins down to the allocator, and
-      # short of the east strip, so the top's logic fits the reduced outline.
+      # The core takes in the rows of the north gap, for the port buffers,
+      # and ends short of the east strip, so the top's logic fits the
+      # reduced outline.
       variable reduced_width
-      set core [list 1.080 1.080 [expr {$reduced_width - 1.080}] [expr {$alloc_y + $alloc_height}]]
+      variable north_halo
+      variable north_rows
+      set core [list 1.080 1.080 [expr {$reduced_width - 1.080}] \
+        [expr {$alloc_y + $alloc_height + $north_halo + 0.27 * $north_rows}]]
     }
   }
   set die [list 0 0 $width $height]

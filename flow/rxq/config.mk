@@ -37,16 +37,16 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/rxq/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/common/floorplan_done.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rxq/upper_layers.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# The allocator's flops drive the core ports across the north gap, where no
-# rows are, so a port buffer would sit far from both ends.
-export DONT_BUFFER_PORTS     = 1
+# Buffer every port, inputs and outputs alike. The core ports' buffers go
+# to the rows of the north gap, between the pins and the allocator.
+export DONT_BUFFER_PORTS     = 0
+export BUFFER_PORTS_ARGS     = -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -57,20 +57,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
 
 # clock tree
 # The partitions' clock pins are sinks with the insertion delays of their
-# timing views, so the tree balances the top's flops against them.
+# timing views, so the tree balances the top's flops against them. After
+# it, each slice's pin is delayed to meet the allocator's registers.
 export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/common/wire_rc.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/rxq/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(SDC_FILE)
-export POST_CTS_TCL           = $(FLOW_DIR)/common/clock_repair.tcl
+export PARTITION_SLOW_VIEWS   = $(SLOW_VIEWS)
+export POST_CTS_TCL           = $(FLOW_DIR)/rxq/clock_balance.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 
 # routing
+# The slices' clock delays are timed again on the routed wires.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rxq/clock_route.tcl
 
 # final report and GDS, merged with the partitions' own
+# The slices' clock delays are trimmed on the routed layout first.
 export SKIP_REPORT_METRICS   = 1
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/rxq/clock_trim.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_figures.tcl
 export ADDITIONAL_GDS        = $(call PARTITION_RESULTS,rxq_slice)/6_final.gds \
                                $(call PARTITION_RESULTS,rxq_alloc)/6_final.gds

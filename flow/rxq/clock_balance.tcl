@@ -1,0 +1,89 @@
+# Partition clock balance
+
+# The tree builder times each partition's clock pin by one insertion delay
+# from its view, which left the slices' registers up to 44 ps ahead of the
+# allocator's, against the 30 ps that the partition budgets allow between
+# the two. Delay each slice's pin with buffers toward its aim, which is
+# set by the middle of the allocator's registers: the pin's arrival plus
+# the mean of the view's min_clock_tree_path and max_clock_tree_path. The
+# allocator keeps its place in the tree, since the core port budgets count
+# from the top's registers.
+set block [ord::get_db_block]
+
+source $::env(FLOW_DIR)/rxq/clock_views.tcl
+
+# Time the clock wires from a global route, since the placement estimate
+# reads the long clock wires to the allocator about 30 ps slow and those to
+# the slices about 13 ps slow. The routing stage routes every net again.
+global_route -congestion_iterations 5
+estimate_parasitics -global_routing
+set allocator [register_middle u_alloc]
+utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps (slow corner, middle of early and late)"
+
+# Put each delay buffer just south of the slice's clock pin, in the south
+# channel, and let the later legalisation find it a site. One buffer gives
+# 15 to 30 ps here, so each is sized to the most delay that stays short of
+# the aim, and taken out again where every size would overshoot. The
+# routed layout is timed again after detailed routing.
+set db [ord::get_db]
+set delay_cells [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {$db findMaster ${name}_ASAP7_75t_L}]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rxq_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+foreach inst [lsort $slices] {
+  set pin $inst/clk
+  set iterm [[$block findInst $inst] findITerm clk]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]
+  set middle [register_middle $inst]
+  set start $middle
+  set buffers 0
+  while {[slice_aim $inst $allocator] - $middle > 0 && $buffers < 4} {
+    set input [$iterm getNet]
+    global_route -start_incremental
+    insert_buffer -buffer_cell [[lindex $delay_cells 0] getName] -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay_net
+    set output [$iterm getNet]
+    foreach other [$output getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    global_route -end_incremental
+
+    # Size the buffer to land nearest the aim without passing it.
+    set target [slice_aim $inst $allocator]
+    set best ""
+    foreach master $delay_cells {
+      $buffer swapMaster $master
+      estimate_parasitics -global_routing
+      set value [register_middle $inst]
+      if {$value <= $target && ($best eq "" || $value > [lindex $best 1])} {
+        set best [list $master $value]
+      }
+    }
+    if {$best eq ""} {
+      global_route -start_incremental
+      [$buffer findITerm A] disconnect
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      break
+    }
+    $buffer swapMaster [lindex $best 0]
+    $buffer setDoNotTouch 1
+    incr buffers
+    estimate_parasitics -global_routing
+    set middle [register_middle $inst]
+  }
+  utl::info FLW 975 "$inst registers from [format %.1f $start] to [format %.1f $middle] ps with $buffers delay buffers, [format %+.1f [expr {$middle - [slice_aim $inst $allocator]}]] ps from the aim"
+}
+
+source $::env(FLOW_DIR)/common/clock_repair.tcl
