@@ -314,7 +314,12 @@ with ``scan_en`` high. The ``clk`` tree is balanced from the pin to the top's
 flops and to the clock pins of the five partitions, allowing for each
 partition's insertion delay from its timing model. Skew between any two
 ``clk`` registers, across all levels, is held to 100 ps, and to 30 ps between
-registers of the allocator and of a slice that talk to each other. Between
+registers of the allocator and of a slice that talk to each other. One
+insertion delay per partition balances the tree only roughly, so after the
+tree is built each slice's clock pin gets delay buffers in the south channel
+toward the middle of the allocator's registers, timed on a global route,
+checked again on the routed wires, and trimmed by swapping the threshold
+voltage of the buffers that clock slices alone, which changes no wire. Between
 the domains only the handshake's request and acknowledge and the core's reset
 state pass, each through ``rxq_sync``. The data that they qualify is held
 stable while it is read.
@@ -502,9 +507,9 @@ and heights are whole rows. The outline is frozen with the RTL.
      - Size
    * - die
      - origin at 0, 0
-     - 319.68 x 237.6 um (1.35:1)
+     - 328.32 x 239.49 um (1.37:1)
    * - allocator
-     - north strip under the core pins, from x = 24.192 um, 1.35 um below
+     - north strip under the core pins, from x = 24.192 um, 3.24 um below
        the north edge
      - 260.496 x 78.03 um, 50% utilization at the floorplan
    * - slices 0 to 3
@@ -524,9 +529,14 @@ and heights are whole rows. The outline is frozen with the RTL.
    * - south channel
      - enqueue bus from the steering unit to every slice, scan ports
      - 10.26 um high
+   * - north gap
+     - between the allocator and the core pins: the allocator's 1.08 um
+       row halo, six rows for the top's port buffers and 0.54 um to the
+       edge
+     - 3.24 um high
    * - east strip
      - the last 5% of the die width
-     - 15.98 um wide, no partition, no north or south pin
+     - 16.42 um wide, no partition, no north or south pin
 
 The macro pins lie on the west long edge of the LEF, so each macro is placed
 in orientation MY to turn them east toward the queue logic. The column lies
@@ -559,7 +569,9 @@ rows get no well taps.
 
 The 68 pins of core *c* form one group of 7.25 um on the north edge, the
 groups in core order from x = 24 um, so each core sits above its slice and
-pops travel straight down. The allocator's core pins lie on its north edge
+pops travel straight down. Every top port has a buffer of its own, and the
+core ports' buffers stand in the north gap between the pins and the
+allocator's. The allocator's core pins lie on its north edge
 under the top's, on M3 and M5. Each slice's north pins face the matching
 allocator pins across the joint and are placed by one script. Slice pins on
 the north edge are the lane, occupancy, grant, grant wake, grant result,
@@ -574,14 +586,36 @@ Reduced outline
 ~~~~~~~~~~~~~~~
 
 After the base revision signs off, the host DMA block takes the east strip,
-and the reduced outline is the same die 5% narrower (303.696 um for
-319.68 um),
+and the reduced outline is the same die 5% narrower (311.904 um for
+328.32 um),
 with the same origin.
 The partition databases are reused unchanged and keep their places, as do
 the north, south and west pins and the power mesh. The east pins move west
 with the edge and keep their order, and the top's own logic is placed again.
 Nothing but the top's routing and the mesh lies in the strip from the first
 floorplan, so the reduced outline needs no change to any partition.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions were sized from the first synthesis, and the routed
+layouts came out denser, because scan, the clock trees, the port buffers
+and hold repair added area. The outline that the targets give is derived
+from the routed layouts (slice run slice-13, allocator run alloc-16 with
+its hold ECO) with ``make outline`` (scripts/outline.py). It takes the area
+of every cell, SRAMs and taps included, and fillers and decaps left out,
+and sizes each core at its target. The allocator keeps its overhang of
+7.344 um beyond the slices on both sides, and the top keeps its channels,
+its west and east columns, the south channel and the north gap, so the die
+grows with the partitions alone. A slice must be at least as tall as its
+SRAM column, and it is made taller, a row at a time, until the die is
+nearest 1.4:1.
+
+.. include:: outline_table.rst
+
+This outline is the goal of the next floorplan. It will be locked on
+``die_area_um2``, and after the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 Power grid and IR drop
 ----------------------
@@ -592,6 +626,13 @@ points to the partitions' pins and its own cells, and each partition 1% (6.3 mV)
 to its cells. The top's mesh is on M8 and M9 and is joined through M7 to the
 partitions' M6 straps, which are their supply pins. Each rail is assumed to be
 fed at M9 bump sites on a 40 um array, about 36 sites per rail over the die.
+
+M9 is thin, so a bump fed at one point would put most of the top's drop in
+the metal right next to it. Each bump is therefore taken as its 16 um pad,
+fed at ten points 1.6 um apart on the M9 strap under it. The M8 straps of
+each rail run every 8 um, staggered so that one passes under every bump, and
+the M7 straps that join them to the partitions stand 5.4 um apart. The top's
+own signal routing uses about 1% of M7.
 
 Each SRAM is taken as 2 mW, so the four macros of a slice draw 8 mW
 (12.7 mA), which is more than its cells are expected to draw. Each slice

@@ -213,3 +213,68 @@ and evening out the standing tree left the skew at 96.9 ps and setup
 outline was not taken past placement. Every figure rests on the
 partitions' timing views, and those through the SRAMs on a typical-only
 view, so they are estimates.
+
+Port buffers, mesh and clock balance
+------------------------------------
+
+The first whole sign-off run of the top failed on 2,213 unbuffered ports,
+2.60% (VDD) and 2.67% (VSS) of static drop against the top's 2%, and 44 ps
+of skew between allocator and slice registers against 30 ps. Three
+changes took these out, each judged on sign-off's ``--only`` checks of the
+routed top over eleven runs. The last, top-17 in the runs table, is on the
+partition views of slice-13 and alloc-16 and is the layout that stands:
+
+- The north gap now holds six rows above the allocator's row halo, and
+  every port gets a BUFx2 there or at its edge. The 2,176 core-port
+  buffers fill 2.3 rows. The die widens to 328.32 um to stay near 1.37:1.
+- The drop map showed the current crowding in M9 next to a single feed
+  point, in M8 straps only every 40 um and in the thin M7. M8 now runs
+  every 8 um a rail, one strap under each bump, M7 at 5.4 um pitch, and
+  each bump is its 16 um pad fed at ten points. The drop went 2.60% to
+  1.99% (M8 under the bumps), 1.16% (M8 every 8 um), 0.94% (M7 at 5.4 um)
+  and 0.77% (pads). Without the pad model the new grid reads 0.92 to
+  0.98%.
+- Each slice's clock pin is delayed toward the middle of the allocator's
+  registers after the tree, again after detailed routing, and trimmed by
+  threshold swaps of its own buffers before the final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-9 (first whole run)
+     - top-17
+   * - ports with no buffer
+     - 2,213
+     - 0
+   * - static drop VDD / VSS
+     - 2.60 / 2.67%
+     - 0.77 / 0.79%
+   * - allocator-slice skew SS / FF (``make clock-skew``)
+     - 44.2 / 36.0 ps
+     - 27.4 / 19.0 ps
+   * - skew across the hierarchy SS / FF
+     - 79.2 / 54.4 ps
+     - 52.1 / 32.2 ps
+   * - setup at SS
+     - +36.0 ps
+     - -5.3 ps (``scan_in[16]`` into ``u_alloc``)
+   * - hold, worst corner
+     - -42.8 ps
+     - +4.5 ps
+   * - die
+     - 319.68 x 237.60 um
+     - 328.32 x 239.49 um
+   * - top cells, SLVT share
+     - 12,903, 8.4%
+     - 15,738, 13.1%
+
+The one setup miss is ``scan_in[16]`` in mode ``func``. Its net runs about
+150 um up the channel between slices 1 and 2, which has no rows, behind two
+SLVT buffers, and the allocator's view asks 278 ps of setup at its
+``scan_in[0]`` pin for its own padded path to the first scan flop. The
+layout timer puts about 1,500 hold buffers into the north gap, mostly on
+``core_data``, because it counts crosstalk on hold and sign-off does not.
+The clock trim leaves some RVT and SLVT buffers in the clock tree where the
+plan asks for LVT. The reduced outline was placed only (setup -81 ps at
+placement).

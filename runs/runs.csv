@@ -66,3 +66,4 @@ alloc-15,rxq_alloc,6_final,signoff,0.027,0.000,0.005,,0,,,route_alloc.rst
 alloc-16,rxq_alloc,6_final,signoff,0.027,0.000,-0.013,,0,,,route_alloc.rst
 alloc-16-eco,rxq_alloc,6_final_eco,signoff,0.010,0.000,0.004,,0,,,route_alloc.rst
 slice-13,rxq_slice,6_final_eco,signoff,0.104,0.000,0.010,,0,3733.9,,route_slice.rst
+top-17,rxq,6_final,signoff,-0.005,-0.005,0.005,,,,,route_top.rst
