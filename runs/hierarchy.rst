@@ -254,3 +254,38 @@ Not run
 TT was not run, and neither was the scan shift mode or the reduced
 outline. The partition stubs of the boundary nets are left
 out of the flat delays, as described under Inputs.
+
+Final layouts
+-------------
+
+Both checks were run again on slice-13, alloc-16 with its hold ECO and
+top-17, with the partitions' netlists and SPEFs from their whole sign-off
+runs under ``build/signoff`` and the top's from the router (its sign-off run
+writes no SPEF of its own), each corner in a session of its own.
+
+.. list-table:: Flat timing and skew, ns and ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - flat setup, worst
+     - +0.0474
+     - +0.3043
+   * - flat hold, worst
+     - +0.0178
+     - +0.0051
+   * - worst hold across a partition boundary
+     - +0.0858 (``core_ready[11]`` into the allocator)
+     - +0.0420 (``core_ready[15]``)
+   * - skew across the hierarchy
+     - 54.2 ps
+     - 34.2 ps
+   * - skew between allocator and slice registers
+     - 25.5 ps
+     - 18.5 ps
+
+The ``core_ready`` paths, which failed hold by 47 ps at SS on the first
+layouts, now pass both checks with their worst setup at +47.4 ps, because
+every path from the ready is a few cells long and was padded where the
+fast corner needed it.

@@ -64,8 +64,30 @@ Mutation check
      - 25 of 30
      - 20 of 20
      - a thief whose grant misses beside a second thief, for every odd core
+   * - 4
+     - 24 of 30
+     - 20 of 20
+     - the port buffers' ready restructured, which changed the draw
+   * - 5
+     - 25 of 30
+     - 20 of 20
+     - four sweeps and the allocator's own bench (below)
 
-The five survivors of run 3 change no output. Three force a clock-gate
+After the port buffers were restructured, the draw took in two new
+survivors that do change outputs: a release of any thief that cleared the
+steal in flight of thief 7, and a port transfer counted without
+``core_valid``. Four sweeps were added, each seen to fail on its mutant
+applied by hand to a copy of the RTL and pass on the RTL: the second
+longest queue taken when the thief owns the longest of its group
+(``head``), home descriptors between a thief's stolen ones (``stall``), a
+stalled thief beside a partner released unserved (``storm``), and 15 pops
+on an empty ready port then a 16th (``pops``). The allocator's own bench
+(``tb/rxq_alloc_tb.sv``) starts a reset in each cycle of a grant, which
+catches a ``grant_valid`` that loses its reset, a change that the slices'
+reset hides at the top. The allocator's draw is 30 of 30 and 20 of 20 with
+it, and 29 of 30 without it.
+
+The five survivors of runs 3 and 5 change no output. Three force a clock-gate
 enable on (``u_alloc.wake``, the port gate of port 2 and a queue head's
 control gate), one inverts a wake term that the lane's own valid already
 covers, and one breaks the round-robin compare of a single unrolled core,
