@@ -13,64 +13,63 @@ its 4 x 32 crossbar and port buffers.
 
 ![Routed top level: the allocator across the north, four slices below, steering west and the ring node east](doc/images/rxq_routed.png)
 
-**Status: not signed off.** Every level has been routed and streamed to GDS,
-but no level gives SIGNOFF PASS yet. Each open item stands in
-`signoff/pending` with its figure and cause.
+**Status: the partitions sign off, the top does not yet.** `rxq_slice`
+and `rxq_alloc` give SIGNOFF PASS on their whole runs, with their figures
+in `runs/signoff.csv`. The top's whole run gives SIGNOFF OPEN: 27 checks
+pass, and it misses only setup by 5.3 ps on one scan input in the
+functional mode and the mutation bar by one mutant (see Open items). The RTL is frozen (`runs/freeze.rst`). Each open item
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on
-the layouts built from commit dc9d029 (allocator and top) and e686618 (slice,
-after its clock-slew ECO); the slice's sign-off figures stand in
-`runs/signoff.csv`. Figures through the SRAMs rest on the macro's
-typical-only Liberty and are estimates.
+Figures come from the runs named in the last column (records in `runs/`):
+the partitions' whole sign-off runs on slice-13 and alloc-16 with its hold
+ECO (commit b0d6c25), and the top's whole run on top-17 (commit
+cbb24d7). Figures through the SRAMs rest on the macro's typical-only
+Liberty with a 10% derate and are estimates.
 
 | Target | Limit | rxq_slice | rxq_alloc | rxq (top) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **PASS** | FAIL | FAIL | whole `signoff run` of each level |
-| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +91.8 ps | +30.2 ps | +36.0 ps | same |
-| hold slack (worst corner, FF or SS) | >= 0 | +10.7 ps | -67.3 ps | -42.8 ps | same |
-| flat setup / hold across the levels, SS | >= 0 | | | +94.4 / -47.0 ps | `make flat-timing` |
-| clock skew across the hierarchy, SS | <= 100 ps | 45.7 ps | 15.5 ps | 79.2 ps (all levels) | `signoff`, `make clock-skew` |
-| skew between allocator and slice registers, SS | <= 30 ps | | | 44.2 ps | `make clock-skew` |
-| clock-pin slew at TT | <= 60 ps | 46.9 ps | 26.7 ps | 34.6 ps | `signoff` |
-| static IR drop | 1% partition, 2% top | 0.29% | 0.18% | 2.67% | `signoff` |
-| utilisation at the floorplan (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 54.0% | 50.0% | | `make check-floorplan` |
-| utilisation after routing | | 78.2% | 63.4% | | `signoff` |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | OPEN: 27 checks pass, open slack, mutants, record | whole `signoff run` of each level |
+| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +104.5 ps | +10.2 ps | -5.3 ps (one scan input, mode func) | same |
+| hold slack, worst corner | >= 0 | +10.0 ps | +4.2 ps | +4.5 ps | same |
+| flat setup / hold across the levels | >= 0 | | | +47.4 / +17.8 ps at SS, +304.3 / +5.1 ps at FF | `make flat-timing` |
+| clock skew across the hierarchy, SS | <= 100 ps | 52.6 ps | 16.3 ps | 54.2 ps (all levels) | `signoff`, `make clock-skew` |
+| skew between allocator and slice registers, SS | <= 30 ps | | | 25.5 ps | `make clock-skew` |
+| clock-pin slew | <= 60 ps | 49.5 ps | 31.7 ps | 30.7 ps | `signoff` |
+| static IR drop | 1% partition, 2% top | 0.29% | 0.15% | 0.79% | `signoff` |
+| utilisation at the floorplan (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 56.4% | 53.7% | | `make check-floorplan` |
+| utilisation after routing | | 63.9% | 63.0% | | `make outline` |
 | channels between partitions | <= 12 um | | | 8.2 um | floorplan |
-| SLVT share of cells | <= 28% | 3.0% | 3.9% | 2.6% (placed) | `make vt-share` on the first routed layouts |
+| SLVT share of cells | <= 28% | 4.3% | 3.4% | 10.1% (4.4% overall) | `make vt-share` |
+| idle standard-cell power against full load, SS / TT | <= 15% | 16.8% / 5.4% | 14.2% / 4.9% | 41.2% / 31.5% own cells; 19.03% / 8.63% overall | `make idle-power-run` |
 | ingress rate, sustained workload | 1000 per 1000 cycles | | | 1000 | bench `+test=workload` |
 | pop latency, largest | <= 7 cycles | | | 5 | same |
 | steal latency, largest | <= 10 cycles | | | 9 | same |
-| mutants caught (general / control) | 26 of 30 / 14 of 20 | 26 / 18 | 26 / 20 | 25 / 20 | `signoff` |
-| synthesized cells | plan 20,000 / 24,000 / 10,000 | 21,465 | 46,612 | 8,522 (140,989 in all) | `make synth` |
-| scan chains shifted intact | 24 | 4 | 4 | 4 own, 24 through the top | `make scan-shift` |
-| idle standard-cell power against full load | <= 15% | not measured | not measured | not measured | |
+| mutants caught (general / control) | 26 of 30 / 14 of 20 | 28 / 18 | 30 / 20 | 25 / 20 | `signoff` |
+| synthesized cells | plan 20,000 / 24,000 / 10,000 | 21,461 | 46,597 | 8,517 (140,413 in all, by sign-off's count) | `make synth` |
+| scan chains shifted intact | 24 | 4 | 4 | 4 own, 24 of 24 through the top | `make scan-shift` |
 
-Every timing figure through an SRAM rests on its typical-only view with a
-10% derate, so it is an estimate. The idle-power ratio has not been measured
-yet, because no activity file of the idle and workload runs has been taken
-through the power script. Leakage on the workload, as the sign-off power
-check reports it at TT, is 0.55 mW for a slice (whose 21.95 mW total is
-mostly the SRAM view's own 20.3 mW) and 0.11 mW for the allocator.
-
+The idle-power ratio counts leakage in both runs, as the plan's section on
+idle power sets it. At SS leakage is 1.90 of the 2.91 mW of idle power,
+most of it in SLVT combinational cells, and the top's own cells keep 41% of
+their full-load power while idle, mostly in its free-running clock trunk.
 
 ## Open items
 
-- The allocator misses hold by 67 ps on `core_ready` into its port buffers,
-  where the 55 ps hold margin of the partition budget cannot be padded on a
-  path with 13 ps of setup slack; its port-select outputs drive 102 pins
-  unbuffered, and its `scan_out[1]` has a second driver left by the scan
-  stitch.
-- The top carries the same hold miss (-42.8 ps), meets 2,213 of its ports
-  (`core_data` among them) with no port buffer, and drops 2.6% of the supply
-  against its 2% share. Its DRC (the deck on 154 of 768 windows) is clean.
-- The skew between allocator and slice registers is 44 ps against 30.
-- The mutation check of the top catches 25 of 30, under the 26 needed. The
-  five survivors change no output, and the check's equivalence proof does
-  not finish at this size.
-- The idle-power ratio is not measured, the RTL is not frozen, and the
-  reduced outline is placed (-41 ps) but not routed.
+- Top setup misses by 5.3 ps on `scan_in[16]` into the allocator in mode
+  `func`: the net runs 150 um up the rowless channel between slices 1 and
+  2, and the allocator's view asks 278 ps of setup at its pin for its own
+  padded scan-in path.
+- The top's mutation check catches 25 of 30 general mutants, one under the
+  bar. The five survivors change no output (three clock-gate enables forced
+  on, a wake term that `lane_valid` covers, a round-robin compare equal for
+  every pointer), and the check's equivalence proof does not finish at this
+  size, so the row carries the reason `tool:`.
+- Idle power at SS is 19.03% of full load against 15% (TT passes at 8.63%).
+- The reduced outline is placed (setup -81 ps) but not routed.
+- The outline at the utilisation targets (357.696 x 255.960 um, 1.40:1) is
+  derived but not yet built; the signed-off layouts use the first floorplan.
 
 ## Building
 
@@ -86,8 +85,10 @@ synthesis, layout, simulation and equivalence tools and the steps each runs.
 | `make place-<level>`, `make gds-<level>`, `make views-<level>` | layout through placement, through GDS, and the partition abstract and timing views |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make check-floorplan`, `make vt-share`, `make leakage` | the project's own checks |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` on `rxq_slice`, `rxq_alloc` and `rxq` |
+| `make check-floorplan`, `make vt-share`, `make leakage`, `make idle-power-run`, `make scan-shift`, `make flat-timing`, `make clock-skew` | the project's own checks |
+| `make eco-rxq_slice`, `make eco-rxq_alloc` | the scripted ECOs on a routed partition: the slice's clock-pin slew, the allocator's last hold misses |
+| `make outline` | the outline at the utilisation targets, from the routed partitions |
+| `make signoff` | every level from a clean build to GDS with its ECO, then `signoff run` on `rxq_slice`, `rxq_alloc` and `rxq`, and the project's own checks |
 
 `.ci/run` installs what it uses and calls `make ci`. Build products go to
 `build/`, which you can make a link to a cache folder.
