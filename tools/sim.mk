@@ -28,7 +28,7 @@ define bench_run
 	  $(2) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }"); \
 	  total=$$(awk "BEGIN { printf \"%.1f\", $$total + $$seconds }"); \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict="FAIL (exit $$code): $$(grep -m1 -E 'BENCH FAIL|ERROR|Error' $$log)"; status=1; fi; \
 	  echo "$(1): +test=$$test +seed=$$seed, $$seconds s, $$verdict"; \
