@@ -33,7 +33,12 @@ set_output_delay {*}$core_edge -max $grant_output $grant
 set_output_delay {*}$core_edge -min -$hold_margin $grant
 
 # scan chains
-set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min -$hold_margin [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+# The top's scan ports reach these pins through a port buffer and about
+# 160 um of channel, which take up to 150 ps at the slow corner and more
+# than the 55 ps hold margin at the fast one. Budget the pins from that path,
+# so that the allocator pads no hold that the top already has.
+set scan_channel 150
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period + $scan_channel}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period + $scan_channel}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min -$hold_margin [get_ports {scan_out[*]}]

@@ -83,21 +83,22 @@ input_ns = [-0.055, 0.476]
 name = "rst_n"
 input_ns = [-0.055, 0.476]
 
-# scan chains
+# scan chains, budgeted from the top's path: its port buffer and about
+# 160 um of channel take up to 150 ps at SS and over the hold margin at FF
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.055, 0.4476]
+input_ns = [0.0, 0.5976]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.055, 0.4476]
+output_ns = [-0.055, 0.5976]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.055, 4.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_out*"

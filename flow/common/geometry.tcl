@@ -5,15 +5,12 @@
 # of every level line up and the joint nets run straight. Heights are whole
 # rows of 0.27 um.
 namespace eval geometry {
-  # Partition outlines, from the synthesized area with every flop swapped
-  # for its scan twin, taps and SRAMs included: 54 % for the slice and 50 %
-  # for the allocator. The slice is made wider than first planned, to keep
-  # the die near 1.4:1 with the allocator's port buffers, and just tall
-  # enough for its column of four SRAMs.
-  variable slice_width  55.296
-  variable slice_height 141.750
-  variable alloc_width  260.496
-  variable alloc_height 78.030
+  # Partition outlines at RTL freeze, sized from the routed cell area at
+  # 54 % for the slice and 50 % for the allocator (make outline).
+  variable slice_width  62.640
+  variable slice_height 147.960
+  variable alloc_width  289.872
+  variable alloc_height 88.290
 
   # The slice's SRAM column with its halo, kept free of slice pins because
   # the SRAMs block M1 to M4 right up to the core's edge.
@@ -25,7 +22,9 @@ namespace eval geometry {
 
   # top plan, west to east and south to north
   variable south_channel 10.260
-  variable slice_channel 8.208
+  # Channels between slices are wide enough for rows of 7 um, which hold
+  # the buffers of the allocator's scan and clock nets on their way north.
+  variable slice_channel 9.072
   variable joint 6.210
 
   # North gap: rows for a port buffer (BUFx2, 0.27 um wide) on each of the
@@ -37,18 +36,17 @@ namespace eval geometry {
   variable north_rows 6
   variable north_margin 0.540
   variable north_gap [expr {$north_halo + 0.27 * $north_rows + $north_margin}]
-  variable alloc_x 24.192
+  variable alloc_x 25.488
   variable slice_x0 31.536
   variable slice_y $south_channel
   variable alloc_y [expr {$slice_y + $slice_height + $joint}]
 
-  # Top outline, 1.37:1. The width is a multiple of 8.64 um, so that the
-  # reduced outline, 95 % of it, stays on the 0.432 um grid too. The ring
-  # column east of slice 3 ends 1.08 um short of the east strip, the last
-  # 5 % of the width.
-  variable die_width  328.320
+  # Top outline, 1.40:1. The reduced outline is 95 % of its width, snapped
+  # down to the 0.432 um grid. The ring column east of slice 3 ends 1.08 um
+  # short of the east strip that the reduced outline gives up.
+  variable die_width  357.696
   variable die_height [expr {$alloc_y + $alloc_height + $north_gap}]
-  variable reduced_width [expr {0.95 * $die_width}]
+  variable reduced_width [format %.3f [expr {floor(0.95 * $die_width / 0.432) * 0.432}]]
 
   # The reduced outline keeps the origin and loses the east strip.
   if {[info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) eq "reduced"} {

@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common/joint.tcl
 
+set block [ord::get_db_block]
+
 set width $geometry::alloc_width
 set height $geometry::alloc_height
 lassign [geometry::alloc_origin] alloc_x alloc_y
@@ -15,20 +17,47 @@ for {set s 0} {$s < 4} {incr s} {
   }
 }
 
-# Put the clock, reset and scan pins in the channel between slices 1 and 2,
-# where the clock comes up from the south pin.
-lassign [geometry::slice_origin 1] slice1_x
-lassign [geometry::slice_origin 2] slice2_x
-set channel_west [expr {$slice1_x + $geometry::slice_width - $alloc_x}]
-set channel_east [expr {$slice2_x - $alloc_x}]
-set middle {scan_in[0] scan_out[0] scan_in[1] scan_out[1] rst_n clk scan_en
-  scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
-set pitch [expr {($channel_east - $channel_west - 2.0) / ([llength $middle] - 1)}]
-set i 0
-foreach bit $middle {
-  set x [joint::on_track M3 [expr {$channel_west + 1.0 + $i * $pitch}]]
-  place_pin -pin_name $bit -layer M3 -location [list $x 0] -force_to_die_boundary
-  incr i
+# Put the scan pins in the gaps between the slices, where the top runs
+# their nets north from the south edge. The chains are cut into stripes
+# west to east, so each pair goes to the gap nearest its stripe: the first
+# four chains to the gap west of slice 0, the next four to the channel
+# between slices 0 and 1, and so on, the last eight to the channel between
+# slices 2 and 3, since the east gap holds the reports. The clock, reset and
+# scan enable take the channel between slices 1 and 2, where the clock comes
+# up from the south pin.
+proc gap_bounds {gap} {
+  if {$gap == 0} {
+    lassign [geometry::slice_origin 0] east
+    return [list $geometry::alloc_x $east]
+  }
+  lassign [geometry::slice_origin [expr {$gap - 1}]] west
+  lassign [geometry::slice_origin $gap] east
+  return [list [expr {$west + $geometry::slice_width}] $east]
+}
+
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+set per_gap [expr {max(1, $chains / 5)}]
+set gap_pins [dict create]
+for {set k 0} {$k < $chains} {incr k} {
+  set gap [expr {min($k / $per_gap, 3)}]
+  dict lappend gap_pins $gap "scan_in\[$k\]" "scan_out\[$k\]"
+}
+dict set gap_pins 2 [linsert [dict get $gap_pins 2] $per_gap rst_n clk scan_en]
+
+dict for {gap bits} $gap_pins {
+  lassign [gap_bounds $gap] west east
+  set west [expr {$west - $alloc_x + 1.0}]
+  set east [expr {$east - $alloc_x - 1.0}]
+  set pitch [expr {($east - $west) / ([llength $bits] - 1)}]
+  set i 0
+  foreach bit $bits {
+    set x [joint::on_track M3 [expr {$west + $i * $pitch}]]
+    place_pin -pin_name $bit -layer M3 -location [list $x 0] -force_to_die_boundary
+    incr i
+  }
 }
 
 # Give each core a window of the north edge for its 68 pins, over its own
