@@ -25,10 +25,10 @@ set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*] r
 set_output_delay {*}$ring_edge -max 4000 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
-# scan chains, 0 to 22 on clk and 23 on ring_clk
-set ring_scan_in [get_ports {scan_in[23]}]
+# scan chains, 0 to 38 on clk and 39 on ring_clk
+set ring_scan_in [get_ports {scan_in[39]}]
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] $ring_scan_in]
-set ring_scan_out [get_ports {scan_out[23]}]
+set ring_scan_out [get_ports {scan_out[39]}]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] $ring_scan_out]
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in

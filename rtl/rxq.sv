@@ -275,11 +275,11 @@ module rxq
     .steal_hit_core  (steal_hit_core),
     .steal_hit_count (steal_hit_count),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16])
+    .scan_in         (scan_in[35:16]),
+    .scan_out        (scan_out[35:16])
   );
 
-  // Top chains 20 to 23 are stitched after the floorplan.
+  // Top chains 36 to 39 are stitched after the floorplan.
   assign scan_out[TOP_CHAINS-1:PARTITION_CHAINS] = '0;
 
   // serve the ring

@@ -40,7 +40,7 @@ package rxq_pkg;
 
   // scan chains per level
   localparam int SLICE_CHAINS     = 4;
-  localparam int ALLOC_CHAINS     = 4;
-  localparam int TOP_CHAINS       = 24;
+  localparam int ALLOC_CHAINS     = 20;
+  localparam int TOP_CHAINS       = 40;
 
 endpackage

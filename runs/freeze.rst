@@ -42,3 +42,70 @@ each slice 62.640 x 147.960 um and the allocator 289.872 x 88.290 um. The
 layouts signed off so far use the outline of the first floorplan
 (328.320 x 239.490 um for the top), where the partitions run at 64% and 63%
 after routing.
+
+Changes after the freeze
+------------------------
+
+Allocator scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+The closure review, scan chain balance, found that the allocator's four
+chains set the shift time. Each held about 5,062 flops, 3.1 times the mean of
+the block's 24 chains, where the longest chain may hold at most 1.2 times the
+mean. The scan shift check now holds every level to that limit, and on the
+layouts of the first floorplan it shifts all 24 chains of the top intact but
+fails on their balance:
+
+::
+
+    SCAN_BALANCE rxq longest 5062 limit 1944.5 total 38891 chains 24
+    FAIL: rxq chain 16 holds 5062 flops, over 1.2 x 38891 / 24 = 1944.5
+
+The allocator now has 20 chains (``ALLOC_CHAINS``), and the top's scan ports
+grow from 24 to 40 bits (``TOP_CHAINS``). The allocator's chains take top
+chains 16 to 35, and the top's own chains move from 20 to 23 to 36 to 39.
+The slices keep their four chains each. No other RTL changed: the
+allocator's scan outputs stay tied low until the chains are stitched after
+global placement, which now cuts its ``clk`` domain into 20 stripes.
+
+.. list-table:: Chain lengths in flops
+   :header-rows: 1
+
+   * - Chains
+     - Before
+     - After
+   * - slices
+     - 0 to 15, 1,016 to 1,017
+     - 0 to 15, 1,016 to 1,017
+   * - allocator
+     - 16 to 19, 5,061 to 5,062
+     - 16 to 35, 1,012 to 1,013
+   * - top, ``clk``
+     - 20 to 22, 725 to 726
+     - 36 to 38, 725 to 726
+   * - top, ``ring_clk``
+     - 23, 200
+     - 39, 200
+   * - longest, mean
+     - 5,062, 1,620.5
+     - 1,017, 972.3
+   * - limit, 1.2 times the mean
+     - 1,944.5
+     - 1,166.7
+
+The allocator was synthesized with its 20 ports (20,247 registers, as
+before) and placed alone in the outline at RTL freeze, where the stitch made
+20 chains of 1,012 and 1,013 flops. The scan shift check shifts all 20
+intact on that placement:
+
+::
+
+    SCAN_BALANCE rxq_alloc longest 1013 limit 1214.8 total 20247 chains 20
+
+The top was synthesized with 40 scan ports. The testbench runs pass at the
+top (16 of 16) and on the allocator alone. The other lengths are those of
+the first-floorplan layouts, since the chains of the slices and of the top
+do not change. The top has not been placed with the new ports, so its 40
+chains have not yet been shifted end to end. The partition views in ``views/``, which the top's early check reads in
+CI, were written again from the allocator and slice routed at the outline at
+RTL freeze, with the allocator's 20 scan pins.

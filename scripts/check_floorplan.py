@@ -99,6 +99,23 @@ def flow_setting(flow, level, name):
     return match.group(1).strip() if match else None
 
 
+def scan_chains(flow, level):
+    """Chain numbers of each clock, from the level's SCAN_CHAINS setting."""
+    setting = flow_setting(flow, level, "SCAN_CHAINS") or ""
+    return {clock: [int(n) for n in numbers.split()] for clock, numbers in re.findall(r"(\w+)\s*\{([^}]*)\}", setting)}
+
+
+def chain_plan(flow):
+    """Chain numbers that each level's scan ports carry, from the RTL package."""
+    package = os.path.join(os.path.dirname(os.path.abspath(flow)), "rtl", "rxq_pkg.sv")
+    text = open(package).read()
+    sizes = {name: int(value) for name, value in re.findall(r"localparam int (\w+)\s*=\s*(\d+);", text)}
+    first_top = sizes["NUM_SLICES"] * sizes["SLICE_CHAINS"] + sizes["ALLOC_CHAINS"]
+    return {"rxq_slice": list(range(sizes["SLICE_CHAINS"])),
+            "rxq_alloc": list(range(sizes["ALLOC_CHAINS"])),
+            "rxq": list(range(first_top, sizes["TOP_CHAINS"]))}
+
+
 def check_level(level, layout, sizes, flow, faults):
     def fault(message):
         faults.append("%s: %s" % (level, message))
@@ -203,10 +220,10 @@ def check_level(level, layout, sizes, flow, faults):
     caught = [n for n in scan if SYNC_FLOPS.search(n)]
     if caught:
         fault("synchroniser flop %s is a scan flop" % caught[0])
-    check_chains(level, layout, scan, fault)
+    check_chains(level, layout, scan, flow, fault)
 
 
-def check_chains(level, layout, scan, fault):
+def check_chains(level, layout, scan, flow, fault):
     """Follow each chain from scan_in to scan_out through SI and QN, and
     through the buffers that repair may have put between two flops."""
     net_of = {}
@@ -236,7 +253,7 @@ def check_chains(level, layout, scan, fault):
                 return True
         return False
 
-    chains = {"rxq_slice": range(4), "rxq_alloc": range(4), "rxq": range(20, 24)}[level]
+    chains = sorted(n for numbers in scan_chains(flow, level).values() for n in numbers)
     seen = set()
     for chain in chains:
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
@@ -274,6 +291,21 @@ def check_settings(flow, faults):
         wanted = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"} if level == "rxq" else {"M1", "M2", "M5", "M6"}
         if layers != wanted:
             faults.append("%s: power straps on %s, not %s" % (level, " ".join(sorted(layers)), " ".join(sorted(wanted))))
+
+    # Each level stitches exactly the chains of its scan ports, and no
+    # clock shares a chain with another.
+    plan = chain_plan(flow)
+    for level in TOP_LAYER:
+        domains = scan_chains(flow, level)
+        numbers = sorted(n for chains in domains.values() for n in chains)
+        if numbers != plan[level]:
+            faults.append("%s: SCAN_CHAINS stitches chains %s, not %d to %d as the RTL's scan ports give"
+                          % (level, " ".join(map(str, numbers)) or "none", plan[level][0], plan[level][-1]))
+        wanted = {"clk", "ring_clk"} if level == "rxq" else {"clk"}
+        if set(domains) != wanted or not all(domains.values()):
+            faults.append("%s: SCAN_CHAINS gives chains to %s, not to %s" % (level, " ".join(sorted(domains)) or "no clock", " and ".join(sorted(wanted))))
+        print("settings: %s stitches %d scan chains" % (level, len(numbers)))
+
     die = geometry(flow, "rxq", "die")
     core = geometry(flow, "rxq", "core")
     if core[2] > 0.95 * die[2] + 1e-3:

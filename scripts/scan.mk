@@ -11,7 +11,7 @@ scan_results_of = $(SCAN_PNR)/$(1)/results/asap7/$(1)/$(if $(filter rxq,$(1)),$(
 scan_platform   := $(FLOW_HOME)/platforms/asap7/lef
 
 # The top is simulated with the partitions' own netlists inside it, so that
-# chains 0 to 19 are shifted through the top's wiring as well.
+# chains 0 to 35 are shifted through the top's wiring as well.
 scan_args_rxq_slice := --lef $(scan_platform)/fakeregfile_128x64.lef
 scan_args_rxq_alloc :=
 scan_args_rxq       := $(foreach partition,rxq_slice rxq_alloc, \

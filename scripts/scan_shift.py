@@ -15,6 +15,9 @@ PLATFORM = os.path.join(FLOW_HOME, "platforms/asap7")
 CLOCK_PERIOD_NS = 10
 EXTRA_BITS = 16
 
+# longest chain allowed, against the mean of the level's chains
+BALANCE_LIMIT = 1.2
+
 started = time.time()
 
 
@@ -823,8 +826,20 @@ def main():
     for index in sorted(results):
         length, verdict = results[index]
         print(f"SCAN_CHAIN {level} {index} {length} {verdict}", flush=True)
+
+    # Hold the longest chain to the limit, since it sets the shift time.
+    balanced = True
+    if traced:
+        total = sum(length for _, length, _ in traced)
+        limit = BALANCE_LIMIT * total / len(traced)
+        index, longest, _ = max(traced, key=lambda chain: chain[1])
+        print(f"SCAN_BALANCE {level} longest {longest} limit {limit:.1f} total {total} chains {len(traced)}", flush=True)
+        if longest > limit:
+            print(f"FAIL: {level} chain {index} holds {longest} flops, over {BALANCE_LIMIT} x {total} / {len(traced)} = {limit:.1f}",
+                  flush=True)
+            balanced = False
     report(f"{level}: done")
-    if any(verdict != "ok" for _, verdict in results.values()) or unchained or not results:
+    if any(verdict != "ok" for _, verdict in results.values()) or unchained or not results or not balanced:
         sys.exit(1)
 
 

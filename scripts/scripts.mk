@@ -187,7 +187,7 @@ idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
 # Run each check on its bad input in tests/cases. A case passes only when
 # the check fails with the message that the input provokes.
 SCRIPT_CASES := vt-share-slvt-heavy vt-share-missing-netlist leakage-slvt-buffers leakage-missing-activity leakage-wrong-scope idle-ungated-bank \
-  idle-partial-activity idle-other-period idle-partial-parasitics
+  idle-partial-activity idle-other-period idle-partial-parasitics scan-unbalanced floorplan-slice-bad
 
 case_args_vt-share-slvt-heavy  := VT_SHARE_ARGS="-level slvt_heavy tests/cases/vt_share_slvt_heavy.v"
 case_script_vt-share-slvt-heavy := scripts/vt_share.tcl
@@ -234,14 +234,31 @@ case_args_idle-partial-parasitics  := LEAKAGE_ARGS="-level ungated_bank -design 
 case_script_idle-partial-parasitics := scripts/leakage.tcl
 case_expect_idle-partial-parasitics := FAIL: ungated_bank: .* leaves [0-9]* drivers without parasitics
 
+# Every chain of this case shifts intact, and only the balance check fails.
+case_command_scan-unbalanced := python3 scripts/scan_shift.py --level scan_unbalanced --netlist tests/cases/scan_unbalanced.v \
+  --threads 4 --out $(SCRIPTS_OUT)/cases/scan_unbalanced
+case_expect_scan-unbalanced := FAIL: scan_unbalanced chain 0 holds 4 flops, over 1.2 x 6 / 3 = 2.4
+
+case_command_floorplan-slice-bad := python3 scripts/check_floorplan.py --pnr $(SCRIPTS_PNR) --flow flow \
+  --def tests/cases/check_floorplan/slice_bad.def rxq_slice
+case_expect_floorplan-slice-bad := FAIL rxq_slice: chain 1 from scan_in\[1\] reaches no scan flop
+
 .PHONY: script-cases $(addprefix case-,$(SCRIPT_CASES))
 script-cases: $(addprefix case-,$(SCRIPT_CASES))
 
 $(addprefix case-,$(SCRIPT_CASES)): case-%:
 	@mkdir -p $(SCRIPTS_OUT)/cases
 	@echo "case $*: expecting a failure"
-	@FLOW_HOME=$(FLOW_HOME) $(case_args_$*) $(SCRIPTS_EXE) $(case_script_$*) > $(SCRIPTS_OUT)/cases/$*.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|PASS|SLVT_SHARE|LEAKAGE|POWER|IDLE_RATIO)' $(SCRIPTS_OUT)/cases/$*.log; \
+	@FLOW_HOME=$(FLOW_HOME) $(case_args_$*) $(or $(case_command_$*),$(SCRIPTS_EXE) $(case_script_$*)) > $(SCRIPTS_OUT)/cases/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS|SLVT_SHARE|LEAKAGE|POWER|IDLE_RATIO|SCAN_)' $(SCRIPTS_OUT)/cases/$*.log; \
 	  if [ $$status -ne 1 ]; then echo "case $*: check exited $$status, not 1"; exit 1; fi; \
 	  if ! grep -q -E '^$(case_expect_$*)' $(SCRIPTS_OUT)/cases/$*.log; then echo "case $*: expected failure not seen"; exit 1; fi; \
 	  echo "case $*: failed as expected"
+
+# Write the bump feed points of the top's mesh, whose extent is the top's
+# core in both outlines.
+.PHONY: bumps
+bumps:
+	python3 scripts/bumps.py --outline "the base and reduced outlines" \
+	  --width $$(tclsh flow/common/geometry.tcl rxq core | cut -d' ' -f3) \
+	  --height $$(tclsh flow/common/geometry.tcl rxq core | cut -d' ' -f4) > signoff/rxq_bumps.toml

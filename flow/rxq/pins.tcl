@@ -25,19 +25,24 @@ foreach bterm [$block getBTerms] {
 
 # Put each scan chain of a partition under its partition pins, and the
 # clock, reset and scan enable under the allocator's, in the middle channel.
-for {set s 0} {$s < 4} {incr s} {
-  for {set k 0} {$k < 4} {incr k} {
-    set chain [expr {4 * $s + $k}]
+# Slice s holds chains 4s to 4s+3, the allocator the next ones, and the
+# top's own chains, numbered in SCAN_CHAINS, come last.
+proc partition_chains {inst_name} {
+  set count 0
+  while {[[[ord::get_db_block] findInst $inst_name] findITerm "scan_in\[$count\]"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+set chain 0
+foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3 u_alloc} {
+  for {set k 0} {$k < [partition_chains $inst_name]} {incr k} {
     foreach dir {in out} {
-      lassign [partition_pin u_slice$s "scan_$dir\[$k\]"] x layer
+      lassign [partition_pin $inst_name "scan_$dir\[$k\]"] x layer
       place_pin -pin_name "scan_$dir\[$chain\]" -layer $layer -location [list $x 0] -force_to_die_boundary
     }
-  }
-}
-for {set k 0} {$k < 4} {incr k} {
-  foreach dir {in out} {
-    lassign [partition_pin u_alloc "scan_$dir\[$k\]"] x layer
-    place_pin -pin_name "scan_$dir\[[expr {16 + $k}]\]" -layer $layer -location [list $x 0] -force_to_die_boundary
+    incr chain
   }
 }
 foreach name {clk rst_n scan_en} {
@@ -48,16 +53,18 @@ foreach name {clk rst_n scan_en} {
 # Put the top's own chains under its columns: clock chains under the
 # steering logic, the ring chain under the ring node, short of the strip.
 set x 2.0
-foreach chain {20 21 22} {
+foreach chain [dict get $::env(SCAN_CHAINS) clk] {
   foreach dir {in out} {
     place_pin -pin_name "scan_$dir\[$chain\]" -layer M3 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + 2.0}]
   }
 }
 set x [expr {$geometry::reduced_width - 8.0}]
-foreach dir {in out} {
-  place_pin -pin_name "scan_$dir\[23\]" -layer M3 -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + 2.0}]
+foreach chain [dict get $::env(SCAN_CHAINS) ring_clk] {
+  foreach dir {in out} {
+    place_pin -pin_name "scan_$dir\[$chain\]" -layer M3 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + 2.0}]
+  }
 }
 
 # Spread the ingress pins along the west edge beside the steering column.
