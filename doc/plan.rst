@@ -471,19 +471,50 @@ alone would not do, because the clock trees are much of the idle power.
 Scan
 ----
 
-Scan is full and multiplexed. There are 24 chains, and none crosses a level
-or mixes clock domains: chains 0 to 15 are the slices' (slice *s* holds 4\ *s*
-to 4\ *s* + 3), 16 to 19 the allocator's, 20 to 22 the top's ``clk`` flops and
-23 the top's ``ring_clk`` flops. The table of chains is in the Dykhtau-RXQ
-interface, section Scan chains. The partitions declare ``scan_en``,
-``scan_in[3:0]`` and ``scan_out[3:0]`` in RTL with the outputs tied low, and
-the chains are inserted after the floorplan and stitched by location after
-the first global placement. Flops inside ``rxq_sync`` and ``rxq_reset_sync``
-are kept out of every chain.
+Scan is full and multiplexed. There are 40 chains, and none crosses a level
+or mixes clock domains. The partitions declare ``scan_en``, ``scan_in`` and
+``scan_out`` in RTL, four bits wide in a slice (``SLICE_CHAINS``) and 20 in
+the allocator (``ALLOC_CHAINS``), with the outputs tied low. The chains are
+inserted after the floorplan and stitched by location after the first global
+placement: each clock domain of a level is cut into vertical stripes of equal
+flop count, one for each chain, and a chain runs north and back south through
+its stripe, so that both its ends lie at the south edge. Flops inside
+``rxq_sync`` and ``rxq_reset_sync`` are kept out of every chain.
 
-The allocator's chains are much longer than the others. The port buffers
-alone put 18,432 flops into its four chains, about 4,600 each, against an
-estimated 1,000 in a slice chain, so the allocator sets the shift time.
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops in a chain
+   * - 0 to 15
+     - slice *s* holds 4\ *s* to 4\ *s* + 3
+     - ``clk``
+     - 1,016 to 1,017
+   * - 16 to 35
+     - allocator, its chains 0 to 19
+     - ``clk``
+     - 1,012 to 1,013
+   * - 36 to 38
+     - top
+     - ``clk``
+     - 725 to 726
+   * - 39
+     - top
+     - ``ring_clk``
+     - 200
+
+The longest chain sets the shift time, and it may hold at most 1.2 times the
+mean of all chains. The allocator holds more than half of the block's 38,891
+scan flops (20,247, of which the port buffers alone take 18,432), so it has
+20 chains, which makes each as long as a slice chain. With four chains it had
+5,061 to 5,062 flops in each, 3.1 times the mean of the 24 chains of that
+plan, and it was given its 20 after the RTL freeze. The longest chains are
+now the slices' at 1,017 flops, 1.05 times the mean of 972.3 and under the
+limit of 1,166.7. The allocator's counts were taken from its placement in the
+outline at RTL freeze, and the others from the first-floorplan layouts.
 
 Floorplan
 ---------
@@ -507,25 +538,30 @@ and heights are whole rows. The outline is frozen with the RTL.
      - Size
    * - die
      - origin at 0, 0
-     - 328.32 x 239.49 um (1.37:1)
+     - 357.696 x 255.96 um (1.40:1), the outline at RTL freeze
    * - allocator
-     - north strip under the core pins, from x = 24.192 um, 3.24 um below
+     - north strip under the core pins, from x = 25.488 um, 3.24 um below
        the north edge
-     - 260.496 x 78.03 um, 50% utilization at the floorplan
+     - 289.872 x 88.29 um, 50% utilization after routing
    * - slices 0 to 3
      - one row from x = 31.536 um and y = 10.26 um, west to east, 6.21 um
-       joint to the allocator, 8.208 um channels between slices
-     - each 55.296 x 141.75 um, 54% utilization of cells and SRAMs
+       joint to the allocator, 9.072 um channels between slices
+     - each 62.64 x 147.96 um, 54% utilization of cells, taps and SRAMs
+       after routing
    * - SRAMs
      - in each slice, a column of four on its west edge, pins facing east
      - 8.36 x 33.6 um each
    * - steering
      - top logic, west column next to the ``rx_`` pins, west of slice 0
-     - 31.5 um wide
+     - 30.5 um wide
    * - ring node and steal counters
      - top logic, east column next to the ``ring_`` pins, west of the
        east strip, east of slice 3
-     - 25.3 um wide
+     - 29.2 um wide
+   * - channels between slices
+     - rows of 7 um between the slices' row halos, for the buffers of the
+       allocator's scan, reset and clock nets
+     - 9.072 um wide
    * - south channel
      - enqueue bus from the steering unit to every slice, scan ports
      - 10.26 um high
@@ -535,8 +571,10 @@ and heights are whole rows. The outline is frozen with the RTL.
        edge
      - 3.24 um high
    * - east strip
-     - the last 5% of the die width
-     - 16.42 um wide, no partition, no north or south pin
+     - the last 5% of the die width, from x = 339.552 um (95% of the width
+       snapped down to the 0.432 um grid)
+     - 18.144 um wide, no partition, no cell of the top, no north or south
+       pin
 
 The macro pins lie on the west long edge of the LEF, so each macro is placed
 in orientation MY to turn them east toward the queue logic. The column lies
@@ -565,7 +603,7 @@ rows get no well taps.
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``, with ``clk`` and ``rst_n`` at
        the centre
-     - 51
+     - 83
 
 The 68 pins of core *c* form one group of 7.25 um on the north edge, the
 groups in core order from x = 24 um, so each core sits above its slice and
@@ -586,14 +624,14 @@ Reduced outline
 ~~~~~~~~~~~~~~~
 
 After the base revision signs off, the host DMA block takes the east strip,
-and the reduced outline is the same die 5% narrower (311.904 um for
-328.32 um),
-with the same origin.
+and the reduced outline is the same die with the same origin and height,
+339.552 um wide for 357.696 um (95%, snapped down to the 0.432 um grid).
 The partition databases are reused unchanged and keep their places, as do
 the north, south and west pins and the power mesh. The east pins move west
 with the edge and keep their order, and the top's own logic is placed again.
-Nothing but the top's routing and the mesh lies in the strip from the first
-floorplan, so the reduced outline needs no change to any partition.
+Nothing but the top's routing lies in the strip, and the top's core, and
+with it the mesh and the bumps, ends 1.08 um short of it in both outlines, so
+the reduced outline needs no change to any partition.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

@@ -58,15 +58,31 @@ define draw_level
 	magick doc/images/$(1)_$(3).png -resize '800x800>' -colors 48 doc/images/$(1)_$(3).png
 endef
 
+# Keep the sum of a stage's settings in its stamp, and when the sum changes,
+# touch the database that the stage starts from, so that the flow runs the
+# stage again. Dates alone never start a stage.
+define settings_stamp
+	@sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(1) 2>/dev/null)" != "$$sum" ]; then \
+	  if [ -f $(3) ]; then touch $(3); fi; \
+	  mkdir -p $$(dirname $(1)); echo $$sum > $(1); \
+	fi
+endef
+
 define level_rules
-# Copy the netlist and constraints into the run, as the flow's synthesis would.
-$(call results_of,$(1))/1_2_yosys.v: $(call netlist_of,$(1)) $(call floorplan_settings,$(1))
+# Copy the netlist and constraints into the run, as the flow's synthesis
+# would, when their content changes. A new floorplan setting starts the
+# level again from its netlist.
+$(call results_of,$(1))/floorplan.stamp: FORCE
+	$$(call settings_stamp,$$@,$(call floorplan_settings,$(1)),$(call results_of,$(1))/1_2_yosys.v)
+
+$(call results_of,$(1))/1_2_yosys.v: $(call netlist_of,$(1)) $(call results_of,$(1))/floorplan.stamp
 	mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
 $(call results_of,$(1))/1_2_yosys.sdc: $(call sdc_of,$(1))
 	mkdir -p $$(dir $$@)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
 # Read them into the first database, with the partition views at the top.
 $(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call results_of,$(1))/1_2_yosys.sdc $(PNR_FLOW_DEPS) \
@@ -74,9 +90,8 @@ $(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call 
 	$(call run_flow,$(1),do-1_synth)
 
 # Place again from the floorplan when a placement setting changes.
-$(call results_of,$(1))/placement.stamp: $(call placement_settings,$(1))
-	if [ -f $(call results_of,$(1))/2_floorplan.odb ]; then touch $(call results_of,$(1))/2_floorplan.odb; fi
-	touch $$@
+$(call results_of,$(1))/placement.stamp: FORCE
+	$$(call settings_stamp,$$@,$(call placement_settings,$(1)),$(call results_of,$(1))/2_floorplan.odb)
 
 .PHONY: floorplan-$(1) place-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(call results_of,$(1))/1_synth.odb
@@ -96,17 +111,14 @@ image-routed-$(1):
 # Build the clock tree, route and finish a level, each stage from the
 # database of the one before. A changed setting of a stage makes its input
 # newer, so that the flow starts again from that stage alone.
-$(call results_of,$(1))/clock.stamp: $(clock_settings)
-	if [ -f $(call results_of,$(1))/3_place.odb ]; then touch $(call results_of,$(1))/3_place.odb; fi
-	touch $$@
+$(call results_of,$(1))/clock.stamp: FORCE
+	$$(call settings_stamp,$$@,$(clock_settings),$(call results_of,$(1))/3_place.odb)
 
-$(call results_of,$(1))/routing.stamp: $(routing_settings)
-	if [ -f $(call results_of,$(1))/4_cts.odb ]; then touch $(call results_of,$(1))/4_cts.odb; fi
-	touch $$@
+$(call results_of,$(1))/routing.stamp: FORCE
+	$$(call settings_stamp,$$@,$(routing_settings),$(call results_of,$(1))/4_cts.odb)
 
-$(call results_of,$(1))/finish.stamp: $(finish_settings)
-	if [ -f $(call results_of,$(1))/5_route.odb ]; then touch $(call results_of,$(1))/5_route.odb; fi
-	touch $$@
+$(call results_of,$(1))/finish.stamp: FORCE
+	$$(call settings_stamp,$$@,$(finish_settings),$(call results_of,$(1))/5_route.odb)
 
 .PHONY: cts-$(1) route-$(1) gds-$(1)
 cts-$(1): place-$(1) $(call results_of,$(1))/clock.stamp
@@ -120,6 +132,9 @@ gds-$(1): route-$(1) $(call results_of,$(1))/finish.stamp
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: FORCE
+FORCE:
 
 # Write each partition's abstract and timing views from its final layout,
 # one corner in a session, so that the fast view keeps its own delays.
