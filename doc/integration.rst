@@ -39,16 +39,56 @@ Clocks
      - east edge
 
 The two clocks are asynchronous to each other, and every crossing between
-them is synchronised inside the block. The block builds its own ``clk`` tree
-from the pin, and its Liberty timing model gives the insertion delay that you
-balance your tree against. ``scan_en`` is 0 in ``func`` and 1 in ``shift``.
+them is synchronised inside the block. ``scan_en`` is 0 in ``func`` and 1 in
+``shift``.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The block builds its own ``clk`` tree from the pin to every register of the
+top and of the five partitions, and holds the skew between any two of them
+to 100 ps. The top's timing model gives the insertion delay from the pin as
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of pin ``clk``
+(and of ``ring_clk``), indexed by the slew at the pin. Both include the 5%
+on-chip variation, early on the first and late on the second.
+
+.. list-table:: Insertion delay at a sharp edge on the pin, first floorplan
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 442 to 518 ps
+     - 331 to 388 ps
+     - 269 to 314 ps
+   * - ``ring_clk``
+     - 113 to 124 ps
+     - 85 to 94 ps
+     - 69 to 76 ps
+
+These figures were read from the models of the first floorplan (328.32 x
+239.49 um). The delivered models of each outline give its own, and you
+should take them from there.
+
+Balance your tree by taking the block's ``clk`` pin as a sink whose
+insertion delay is the mean of the two arcs at your slew, as the block's own
+tree takes each partition's clock pin. The port budgets below are set
+against the mean arrival of ``clk`` at the block's registers, so a
+neighbour's register that talks to the block must see its clock edge at that
+time. Any difference between the two comes out of the budget on that edge.
 
 Port budgets
 ------------
 
 Each budget is the part of the period that the neighbour on that edge
-takes, as an input or output delay at the pin. The block meets timing in the
-rest of the period.
+takes, as an input or output delay at the pin, counted from the mean arrival
+of the clock at the block's registers. The block meets timing in the rest of
+the period, with 34 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation, driven by a ``BUFx4_ASAP7_75t_R`` at every input and with 4 fF on
+every output.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +113,13 @@ rest of the period.
      - ``ring_clk``
      - 4 ns in and out
    * - ``scan_in``, ``scan_out``
-     - both
-     - constrained in ``shift`` only
+     - the chain's clock
+     - 0.4 of the period, in and out (447.6 ps in ``func``, 4 ns in
+       ``shift``)
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous, at most one period of its domain from the pin to the
+       first synchroniser flop
 
 Resets
 ------
@@ -119,12 +164,39 @@ release each after its minimum length.
 Scan
 ----
 
-The block has 24 scan chains, each shifting from ``scan_in[n]`` to
-``scan_out[n]`` on one clock while ``scan_en`` is high. Chains 0 to 22 shift
-on ``clk`` and chain 23 on ``ring_clk``, and the interface gives the chain of
-each level in its section Scan chains. In ``shift`` both clocks run at 10 ns.
-``scan_en`` also opens every clock gate, so no enable needs to be set up for
-test.
+The block has 40 scan chains, each shifting from ``scan_in[n]`` to
+``scan_out[n]`` on one clock while ``scan_en`` is high. In ``shift`` both
+clocks run at 10 ns. ``scan_en`` also opens every clock gate, so no enable
+needs to be set up for test.
+
+.. list-table:: Scan chains at the pins
+   :header-rows: 1
+   :widths: 18 18 28 36
+
+   * - Chains
+     - Clock
+     - Flops in a chain
+     - Level
+   * - 0 to 15
+     - ``clk``
+     - 1,016 to 1,017
+     - slices, four chains each
+   * - 16 to 35
+     - ``clk``
+     - 1,012 to 1,013
+     - allocator
+   * - 36 to 38
+     - ``clk``
+     - 725 to 726
+     - top
+   * - 39
+     - ``ring_clk``
+     - 200
+     - top
+
+A full load therefore takes 1,017 ``clk`` cycles. Take the exact length of
+each chain from the final netlists, since a new placement can move a flop
+between two chains of one level.
 
 Hold ``rst_n`` and ``ring_rst_n`` high for the whole test. The flops of the
 reset synchronisers are outside the chains, and their outputs follow the
@@ -160,68 +232,194 @@ Pins and neighbours
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``, with ``clk`` and ``rst_n`` at
        the centre
-     - 51
+     - 83
      - chip clock, reset and test distribution
 
-Each edge has its own pin file, with the layer and coordinates of every pin.
-The north, south and west files are the same in both outlines.
+The partitions' chain pins sit on the south edge under their partitions, the
+top's ``clk`` chains at its west end and the ``ring_clk`` chain short of the
+east strip. ``clk``, ``rst_n`` and ``scan_en`` sit under the allocator's own
+pins, in the channel between slices 1 and 2.
+
+Pin files
+~~~~~~~~~
+
+Each outline has one pin file, ``rxq_pins.csv``, written from the routed
+layout and checked against the outline's LEF abstract, pin by pin, for name,
+direction, layer and shape. Its first line gives the outline and the die box
+in um. Every pin shape is one row, ordered by edge and then along it (west
+to east, or south to north).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - ``pin``
+     - port name, with the bit in brackets
+   * - ``direction``
+     - ``input``, ``output`` or ``inout``
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the shape, from the die's lower left corner
+   * - ``width_um``
+     - extent along the edge, or across a supply strap
+   * - ``length_um``
+     - extent into the die, or along a supply strap
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``, or ``area`` for a supply
+       strap on M9 over the die
+
+``make pin-files`` writes both files and compares them. It fails when a
+north, south or west pin or a supply strap differs between the outlines in
+any column, when a north or south pin reaches into the strip, and when the
+east pins are not in the same order from south to north.
 
 Outlines
 --------
 
 Two top-level outlines are delivered, because the host DMA block, which
 wraps around the block's northeast corner, takes a strip along the east edge
-once its floorplan is approved. The reduced outline is the base die made 5%
-narrower, with the same origin. In it the following stay as they are:
+once its floorplan is approved. Both are built from the same RTL and the
+same partition databases, and each has a sign-off run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - base
+     - reduced
+   * - die
+     - 357.696 x 255.960 um
+     - 339.552 x 255.960 um
+   * - die area
+     - 91,555.9 um2
+     - 86,911.7 um2
+   * - east edge
+     - x = 357.696 um
+     - x = 339.552 um
+   * - core of the top
+     - 1.080 to 338.472 um in x, 1.080 to 255.420 um in y
+     - the same
+
+The reduced die keeps the origin and height. Its width is 95% of the base
+width, rounded down to the 0.432 um placement grid, so the strip that it
+gives up is 18.144 um wide, from x = 339.552 um. The top's core ends 1.08 um
+short of the strip in both outlines, so the strip holds no partition, no
+cell of the top and no north or south pin. The following stay as they are:
 
 - both partition databases and their places,
-- the north, south and west pins, none of which lies in the strip,
-- the order of the east pins,
-- the power mesh,
+- the north, south and west pins, at the same coordinates and on the same
+  layers,
+- the power mesh, its supply pins and its feed points,
+- the top's logic, its scan chains included, as checked against the base
+  outline's final layout,
 - every target, the idle-power limit included.
 
-The east pins move west with the edge, and the top's own logic is placed
-again. Only the east pin file and the top-level views change between the
-outlines.
+The east pins move west with the edge by 18.144 um and keep their order and
+heights. The top's own cells, its clock tree and its buffers are placed
+again, so the top's netlist, GDS, abstract, timing models and parasitics
+differ between the outlines, and in the pin files only the east rows differ.
+The partitions' views are the same files in both.
 
 Power
 -----
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no
-layer is left for chip wiring over it. Its static IR-drop budget is 2% of the
-supply at the top and 1% in each partition, measured from M9. The block
-assumes that the chip feeds each rail at M9 bump sites on a 40 um array, and
-the drop in the chip above M9 is not included. Check that the chip's bump map
-gives the block these sites in both outlines.
+layer is left for chip wiring over it. The supply pins are the M9 straps of
+the mesh, upright and 1.6 um wide, one for each rail every 40 um. VSS straps
+are centred at x = 5.08 um and every 40 um from there, VDD straps 20 um east
+of them, and all run over the whole height of the top's core. Below them,
+M8 straps run east to west every 8 um for each rail, and M7 straps every
+5.4 um join the partitions' M6 straps.
+
+Feed each rail from bumps on a 40 um array over the straps: VSS at x = 5.08
++ 40i um and y = 40j um, VDD at x = 25.08 + 40i um and y = 20 + 40j um,
+wherever the bump's centre lies over the mesh. That gives 54 VSS and 48 VDD
+bumps, the same in both outlines, since the mesh ends with the core short of
+the strip. The block's static IR-drop budget is 2% of the supply at the top
+and 1% in each partition, 3% in all, measured from a 16 um bump pad on M9.
+The drop in the chip above M9 is not included. Check that the chip's bump
+map gives the block these sites in both outlines.
+
+Views and corners
+-----------------
+
+Timing views are given at three corners, the slow one for setup and the
+fast one for hold. Each timing model was written in a session with only its
+own corner loaded, so the fast model keeps the fast clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Corner
+     - Libraries
+     - Conditions
+   * - ``slow``
+     - SS
+     - 0.63 V, 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V, 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V, 0 C
+
+The timing models are written from the layout constraints, in which
+``scan_en`` is left free, so they carry the functional arcs and the scan
+arcs at the ``func`` periods. They time the final layout with its extracted
+parasitics and its built tree, and carry no port driver, so that no driver
+is counted into their arcs twice.
 
 Hand-off
 --------
 
-The top-level make builds every view below from a clean checkout.
+``make hand-off`` builds every view below from a clean checkout into
+``build/hand-off``. It runs each level's sign-off first unless a whole run
+of the present layout is there, because every netlist and SPEF that it
+hands off is the one that sign-off judged. ``manifest.txt`` in that folder
+gives each level's sign-off verdict and a checksum of every file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the top in each outline, with both partitions merged in
-   * - LEF
-     - the abstract of the top in each outline, and the abstracts of
-       ``rxq_slice`` and ``rxq_alloc``
-   * - Liberty
-     - timing models of the top and of both partitions at SS 0.63 V 100 C
-       and at FF 0.77 V 0 C
-   * - netlist
-     - the final Verilog of each level, with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics of each level at each corner
-   * - SDC
-     - the constraints of each level for ``func`` and ``shift``
-   * - pin files
-     - one for each edge and outline
+   * - ``base/``, ``reduced/``
+     - the top in each outline
+   * - ``rxq.gds``
+     - the top, with both partitions merged in. The SRAM has no layout in
+       the PDK, so its cell is left empty
+   * - ``rxq.lef``
+     - the top's abstract
+   * - ``rxq_slow.lib``, ``rxq_typical.lib``, ``rxq_fast.lib``
+     - the top's timing models, the partitions' included
+   * - ``rxq.v``
+     - the top's final netlist, with its scan chains stitched
+   * - ``rxq_slow.spef``, ``rxq_typical.spef``, ``rxq_fast.spef``
+     - the top's extracted parasitics, without the partitions'
+   * - ``rxq_func.sdc``, ``rxq_shift.sdc``
+     - the top's constraints for each mode, standing alone
+   * - ``rxq_pins.csv``
+     - the pin file
+   * - ``rxq_slice/``, ``rxq_alloc/``
+     - each partition's abstract, timing models, final netlist, parasitics
+       and constraints, named as the top's
 
-The SRAM ``fakeregfile_128x64`` has a timing view only at the typical
-corner, so its paths at SS and FF are timed with a 10% derate, and every
-figure that rests on it is an estimate.
+To time the block flat, link the top's netlist with ``rxq_slice.v`` and
+``rxq_alloc.v``, and read each partition's SPEF into each of its instances
+(``u_slice0`` to ``u_slice3``, ``u_alloc``).
+
+Estimates
+~~~~~~~~~
+
+The SRAM ``fakeregfile_128x64`` inside each slice has a timing view only at
+the typical corner, so its paths at the slow and fast corners are timed
+from that view with a 10% derate. Every figure that rests on it is an
+estimate: the slices' slack on paths into and out of the SRAMs at those
+corners, the block's power, and the IR drop, which counts each SRAM as
+2 mW.

@@ -116,7 +116,7 @@ def chain_plan(flow):
             "rxq": list(range(first_top, sizes["TOP_CHAINS"]))}
 
 
-def check_level(level, layout, sizes, flow, faults):
+def check_level(level, layout, sizes, flow, faults, routed):
     def fault(message):
         faults.append("%s: %s" % (level, message))
 
@@ -136,7 +136,9 @@ def check_level(level, layout, sizes, flow, faults):
         used += width * height
     utilisation = 100.0 * used / core_area
     print("%s: utilisation %.1f%% of a %.0f um2 core" % (level, utilisation, core_area))
-    if level in UTILISATION:
+    if level in UTILISATION and not routed:
+        print("%s: utilisation not judged before routing, since the clock tree and repair add to it" % level)
+    elif level in UTILISATION:
         target = UTILISATION[level]
         if not target - UTILISATION_BELOW <= utilisation <= target + UTILISATION_ABOVE:
             fault("utilisation %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilisation, target, UTILISATION_BELOW, UTILISATION_ABOVE))
@@ -375,6 +377,8 @@ def main():
     parser.add_argument("--flow", required=True, help="folder of the flow settings")
     parser.add_argument("--def", dest="def_file", help="check this DEF in place of the level's placement")
     parser.add_argument("--outline", default="base", help="outline of the top: base or reduced")
+    parser.add_argument("--stage", default="placed", choices=["placed", "routed"],
+                        help="layout to read: placed, or routed, where the utilisation is judged")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
@@ -387,17 +391,18 @@ def main():
     faults = []
     check_settings(args.flow, faults)
     layouts = {}
+    stage = {"placed": "3_place.def", "routed": "6_final.def"}[args.stage]
     for level in args.levels:
         variant = args.outline if level == "rxq" else "base"
-        path = args.def_file or os.path.join(args.pnr, level, "results/asap7", level, variant, "3_place.def")
+        path = args.def_file or os.path.join(args.pnr, level, "results/asap7", level, variant, stage)
         print("%s: reading %s" % (level, path))
         if not os.path.exists(path):
-            faults.append("%s: no placed layout at %s" % (level, path))
+            faults.append("%s: no %s layout at %s" % (level, args.stage, path))
             continue
         layouts[level] = Layout(path)
-        check_level(level, layouts[level], sizes, args.flow, faults)
+        check_level(level, layouts[level], sizes, args.flow, faults, args.stage == "routed")
     if "rxq" in layouts and args.outline == "reduced" and not args.def_file:
-        base = os.path.join(args.pnr, "rxq/results/asap7/rxq/base/3_place.def")
+        base = os.path.join(args.pnr, "rxq/results/asap7/rxq/base", stage)
         if os.path.exists(base):
             check_outlines(Layout(base), layouts["rxq"], faults)
         else:

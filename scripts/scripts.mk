@@ -243,6 +243,33 @@ case_command_floorplan-slice-bad := python3 scripts/check_floorplan.py --pnr $(S
   --def tests/cases/check_floorplan/slice_bad.def rxq_slice
 case_expect_floorplan-slice-bad := FAIL rxq_slice: chain 1 from scan_in\[1\] reaches no scan flop
 
+# Pin files: a pin on another layer in the abstract than in the layout, a
+# north pin moved, two east pins swapped, and a north pin in the strip
+SCRIPT_CASES += pin-file-wrong-layer pin-compare-moved pin-compare-east-order pin-compare-strip
+
+case_command_pin-file-wrong-layer := python3 scripts/pin_file.py --def tests/cases/pins/small.def \
+  --lef tests/cases/pins/small_wrong_layer.lef --outline small --out $(SCRIPTS_OUT)/cases/small_pins.csv
+case_expect_pin-file-wrong-layer := FAIL: small pin rx_valid is M4 .* in the layout and M5 .* in the abstract
+
+case_command_pin-compare-moved := python3 scripts/pin_compare.py tests/cases/pins/base.csv tests/cases/pins/reduced_moved.csv
+case_expect_pin-compare-moved := FAIL: north pin core_data\[2047\] moved
+
+case_command_pin-compare-east-order := python3 scripts/pin_compare.py tests/cases/pins/base.csv tests/cases/pins/reduced_east_order.csv
+case_expect_pin-compare-east-order := FAIL: east pins change order at position 1
+
+case_command_pin-compare-strip := python3 scripts/pin_compare.py tests/cases/pins/base_strip.csv tests/cases/pins/reduced_strip.csv
+case_expect_pin-compare-strip := FAIL: north pin core_data\[2046\] lies in the strip in the base outline
+
+# Run the same scripts on good inputs, which must pass.
+.PHONY: pin-cases-good
+script-cases: pin-cases-good
+pin-cases-good:
+	@mkdir -p $(SCRIPTS_OUT)/cases
+	@echo "case pin files: expecting a pass"
+	python3 scripts/pin_file.py --def tests/cases/pins/small.def --lef tests/cases/pins/small.lef \
+	  --outline small --out $(SCRIPTS_OUT)/cases/small_pins.csv
+	python3 scripts/pin_compare.py tests/cases/pins/base.csv tests/cases/pins/reduced.csv
+
 .PHONY: script-cases $(addprefix case-,$(SCRIPT_CASES))
 script-cases: $(addprefix case-,$(SCRIPT_CASES))
 
@@ -262,3 +289,18 @@ bumps:
 	python3 scripts/bumps.py --outline "the base and reduced outlines" \
 	  --width $$(tclsh flow/common/geometry.tcl rxq core | cut -d' ' -f3) \
 	  --height $$(tclsh flow/common/geometry.tcl rxq core | cut -d' ' -f4) > signoff/rxq_bumps.toml
+
+# Pin file of the top in TOP_OUTLINE, from its routed layout, held to the
+# abstract that the hand-off writes beside it
+HAND_OFF ?= $(or $(BUILD),build)/hand-off
+
+.PHONY: pin-file pin-files
+pin-file: $(call results_of,rxq)/rxq.lef
+	python3 scripts/pin_file.py --def $(call results_of,rxq)/6_final.def --lef $(call results_of,rxq)/rxq.lef \
+	  --outline $(TOP_OUTLINE) --out $(HAND_OFF)/$(TOP_OUTLINE)/rxq_pins.csv
+
+# Write both outlines' pin files and hold the reduced one to the base.
+pin-files:
+	$(MAKE) --no-print-directory TOP_OUTLINE=base pin-file
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced pin-file
+	python3 scripts/pin_compare.py $(HAND_OFF)/base/rxq_pins.csv $(HAND_OFF)/reduced/rxq_pins.csv

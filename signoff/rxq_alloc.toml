@@ -2,10 +2,14 @@
 include = "signoff/rxq_alloc.limits.toml"
 design = "designs/rxq_alloc.json"
 
+# Build tree: a run may take another with -D build=DIR.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rxq_alloc/netlist.v"
-def = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.def"
-gds = "build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.gds"
+synth = "$build/synth/rxq_alloc/netlist.v"
+def = "$build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.def"
+gds = "$build/pnr/rxq_alloc/results/asap7/rxq_alloc/base/6_final.gds"
 
 [[mode]]
 name = "func"

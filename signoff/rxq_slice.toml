@@ -2,10 +2,14 @@
 include = "signoff/rxq_slice.limits.toml"
 design = "designs/rxq_slice.json"
 
+# Build tree: a run may take another with -D build=DIR.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rxq_slice/netlist.v"
-def = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.def"
-gds = "build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.gds"
+synth = "$build/synth/rxq_slice/netlist.v"
+def = "$build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.def"
+gds = "$build/pnr/rxq_slice/results/asap7/rxq_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

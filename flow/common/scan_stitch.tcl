@@ -35,6 +35,19 @@ proc flop_y {inst} {
 # A chain runs north through the west half of its stripe and back south
 # through the east half, so it starts and ends at the south edge, where its
 # scan ports are.
+# A variant of a level that keeps its start's logic, the reduced outline of
+# the top, takes its chains' order from the start's run instead.
+set given_order {}
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+  set order_file [open $::env(SCAN_ORDER)]
+  while {[gets $order_file line] >= 0} {
+    dict set given_order [lindex $line 0] [lrange $line 1 end]
+  }
+  close $order_file
+  utl::info FLW 926 "scan stitch: order of [dict size $given_order] chains from $::env(SCAN_ORDER)"
+}
+set order_out [open $::env(RESULTS_DIR)/scan_order.txt w]
+
 set total 0
 set tied_nets {}
 dict for {clock chains} $::env(SCAN_CHAINS) {
@@ -51,6 +64,23 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     set north [lsort -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} [lrange $stripe 0 [expr {$half - 1}]]]
     set south [lsort -command {apply {{a b} {expr {[flop_y $b] - [flop_y $a]}}}} [lrange $stripe $half end]]
     set order [concat $north $south]
+    if {[dict size $given_order] > 0} {
+      if {![dict exists $given_order $chain]} {
+        utl::error FLW 927 "the given scan order has no chain $chain"
+      }
+      set order {}
+      foreach name [dict get $given_order $chain] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [lsearch -exact [dict get $members $clock] $inst] < 0} {
+          utl::error FLW 928 "chain $chain: $name of the given order is no scan flop on $clock"
+        }
+        lappend order $inst
+      }
+      if {[llength $order] != [llength $stripe]} {
+        utl::error FLW 929 "chain $chain: the given order has [llength $order] flops, the stripe [llength $stripe]"
+      }
+    }
+    puts $order_out [concat $chain [lmap inst $order {$inst getName}]]
 
     # Join scan_in to the first flop and each flop's output to the next.
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -116,6 +146,7 @@ foreach tied_net [lsort -unique $tied_nets] {
   odb::dbNet_destroy $tied_net
 }
 
+close $order_out
 utl::info FLW 923 "scan stitch: $total flops in [llength [concat {*}[dict values $::env(SCAN_CHAINS)]]] chains"
 
 # Connect the supplies of the new scan-out buffers

@@ -52,6 +52,11 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS           = clk {36 37 38} ring_clk {39}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+# The reduced outline keeps the base's logic, so its chains keep the base's
+# order rather than the order of the top's new placement.
+ifeq ($(TOP_OUTLINE),reduced)
+export SCAN_ORDER            = $(PNR_DIR)/rxq/results/asap7/rxq/base/scan_order.txt
+endif
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
 

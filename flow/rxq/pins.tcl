@@ -50,17 +50,19 @@ foreach name {clk rst_n scan_en} {
   place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
 }
 
-# Put the top's own chains under its columns: clock chains under the
-# steering logic, the ring chain under the ring node, short of the strip.
+# Put the top's own chains under its columns. The stitch gives the chains
+# of a domain to its stripes west to east, and most of the top's clk flops
+# (the steering table and the CSR counters) sit in the east column, so the
+# first clk chain starts under the steering logic and the others, with the
+# ring chain, under the east column, short of the strip.
+set clock_chains [dict get $::env(SCAN_CHAINS) clk]
 set x 2.0
-foreach chain [dict get $::env(SCAN_CHAINS) clk] {
-  foreach dir {in out} {
-    place_pin -pin_name "scan_$dir\[$chain\]" -layer M3 -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + 2.0}]
-  }
+foreach dir {in out} {
+  place_pin -pin_name "scan_$dir\[[lindex $clock_chains 0]\]" -layer M3 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + 2.0}]
 }
-set x [expr {$geometry::reduced_width - 8.0}]
-foreach chain [dict get $::env(SCAN_CHAINS) ring_clk] {
+set x [expr {$geometry::reduced_width - 24.0}]
+foreach chain [concat [lrange $clock_chains 1 end] [dict get $::env(SCAN_CHAINS) ring_clk]] {
   foreach dir {in out} {
     place_pin -pin_name "scan_$dir\[$chain\]" -layer M3 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + 2.0}]
