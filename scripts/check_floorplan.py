@@ -56,7 +56,9 @@ class Layout:
         for entry in section(text, "NETS").split(";"):
             name = re.search(r"-\s+(\S+)", entry)
             if name:
-                terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+                # The connections come before the wiring of a routed layout.
+                connections = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)\b", entry)[0]
+                terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 self.nets[unescape(name.group(1))] = [(unescape(a), b) for a, b in terms]
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s", section(text, "SPECIALNETS")))
 
@@ -225,6 +227,11 @@ def check_level(level, layout, sizes, flow, faults, routed):
     check_chains(level, layout, scan, flow, fault)
 
 
+# Repair may put a long run of buffers and inverters between two flops of a
+# chain where the scan net is also a functional one.
+BUFFER_DEPTH = 32
+
+
 def check_chains(level, layout, scan, flow, fault):
     """Follow each chain from scan_in to scan_out through SI and QN, and
     through the buffers that repair may have put between two flops."""
@@ -243,7 +250,7 @@ def check_chains(level, layout, scan, flow, fault):
         for inst, pin in loads.get(net, []):
             if pin == "SI" and inst in scan:
                 found.append(inst)
-            elif pin == "A" and is_buffer(inst) and depth < 8:
+            elif pin == "A" and is_buffer(inst) and depth < BUFFER_DEPTH:
                 found += next_flops(net_of.get((inst, "Y")), depth + 1)
         return found
 
@@ -251,7 +258,7 @@ def check_chains(level, layout, scan, flow, fault):
         for inst, pin in loads.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if pin == "A" and is_buffer(inst) and depth < 8 and reaches_port(net_of.get((inst, "Y")), port, depth + 1):
+            if pin == "A" and is_buffer(inst) and depth < BUFFER_DEPTH and reaches_port(net_of.get((inst, "Y")), port, depth + 1):
                 return True
         return False
 
