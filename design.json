@@ -29,6 +29,7 @@
     "rtl/rxq_slice.sv",
     "rtl/rxq_table.sv",
     "rtl/rxq_steering.sv",
+    "rtl/rxq_clock_root.sv",
     "rtl/rxq.sv"
   ],
   "inc": [],

@@ -129,12 +129,12 @@ Top-level ports
      - scan shift enable; 0 in functional mode
    * - ``scan_in``
      - in
-     - 24
+     - 40
      - clk, ring_clk
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 40
      - clk, ring_clk
      - scan chain outputs
 
@@ -423,13 +423,13 @@ Scan chains
    * - 0 to 15
      - slice s holds chains 4s to 4s+3
      - clk
-   * - 16 to 19
-     - allocator
+   * - 16 to 35
+     - allocator, whose chain k is chain 16+k
      - clk
-   * - 20 to 22
+   * - 36 to 38
      - top
      - clk
-   * - 23
+   * - 39
      - top
      - ring_clk
 
@@ -638,5 +638,133 @@ To the top it reports:
      - 3
      - its count, 1 to 4
 
-with ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``
-as in the slice.
+with ``clk``, ``rst_n`` and ``scan_en`` as in the slice, and 20 chains on
+``scan_in[19:0]`` and ``scan_out[19:0]``.
+
+Clock gates while idle
+----------------------
+
+The specification's idle-power limit rests on the clock gates, so their
+behaviour is part of this contract, although no port shows it. Every clock gate is an
+``rxq_clock_gate``. It latches its enable while the clock is low, so a gate
+that is open (enable high) in cycle *n* passes edge *n* + 1. ``scan_en`` opens
+every gate. The gates of the core domain form a tree, and the names below are
+instance paths under the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Gate
+     - Clocks
+     - Open in a cycle in which
+   * - ``u_clock_root.g_slice[s].u_slice_gate``
+     - slice *s*
+     - slice *s* has an arrival (``enq_wake``, ``grant_wake``, or a ``pop``
+       or ``home_credit`` bit of one of its cores) in that cycle or one of the
+       two before, or its ``busy`` is high
+   * - ``u_clock_root.u_bank_gate``
+     - the register banks
+     - the ring's request is high after its synchroniser, the acknowledge
+       is high, a steal hit is reported or was in the cycle before, or a pop
+       is dropped
+   * - ``u_slice<s>.u_wake.u_root_gate``
+     - all of slice *s* but its input capture
+     - a pop, home credit, enqueue wake or grant wake has been captured, or
+       the slice held work in the cycle before (a lane descriptor, a grant
+       result, an enqueue, stolen entries, a pop it can serve, an SRAM
+       refill)
+   * - other gates of ``u_slice<s>``
+     - enqueue register, queue heads and their prefetch slots, lane
+       register, steal buffer
+     - the registers behind the gate load: an enqueue, an append, pop or
+       grant on that queue, an append into that slot, a descriptor sent on
+       the lane, a grant that hits
+   * - ``u_alloc.u_root_gate``
+     - all of the allocator but its input flops
+     - a ``pop``, ``lane_valid`` or ``busy`` bit is high, or the allocator
+       held work in the cycle before (a lane register, an offer at a core
+       port, a pick or grant in flight)
+   * - ``u_alloc.u_rank.u_rank_gate``
+     - ranking
+     - a pick or grant is in flight
+   * - ``u_alloc.u_rank.g_bank[s].u_bank_gate``
+     - occupancy bank of slice *s*
+     - ``busy`` of slice *s* is high, or was in the cycle before
+   * - ``u_alloc.u_crossbar.g_lane[s].u_lane.u_data_gate``
+     - lane data of slice *s*
+     - ``lane_valid`` of slice *s* is high
+   * - ``u_alloc.g_port[c].u_port.u_port_gate``
+     - control of core port *c*
+     - a descriptor is written to port *c* or held there, or its home credit
+       goes back
+   * - other gates of ``u_alloc.g_port[c]``
+     - buffer words of port *c*
+     - the word loads
+   * - gates of ``u_steering``
+     - steering stages and the table
+     - a descriptor moves into or through the stage, or the table is written
+   * - gates of ``u_csr``
+     - steal counters, ``pop_error`` and the crossing registers
+     - a steal hit or a write reaches that counter, a pop is dropped or
+       cleared, or a register access is served
+
+Outside a reset, a gate below another is open only in cycles in which the
+gate above it is open too. That holds for the gates of a slice below its root
+gate, the root gate below the slice's branch gate, the register banks below
+``u_bank_gate`` and the allocator's gates below its root gate.
+
+Closing
+~~~~~~~
+
+The core domain is idle when no descriptor is offered on ``rx_``, no pop
+arrives, no register access is in progress, no descriptor is held in any
+queue, steal buffer, lane or port buffer, and no pop is outstanding.
+``core_steal`` may stand at any level and may change. With every queue
+empty a thief opens no gate.
+
+Let edge *n* be the last edge at which a descriptor moves on ``rx_`` or at a
+core port, a pop is sampled, or a register access is answered. Every gate of
+the core domain is closed from cycle *n* + 5 on and passes no edge after edge
+*n* + 5. The allocator's root gate is the last to close. The gates stay closed
+until the next descriptor, pop or register access. The ring node's gates
+(``u_ring``, on ``ring_clk``) pass no edge while no flit arrives on the ring.
+
+Opening
+~~~~~~~
+
+A gate opens no later than the cycle of the work it serves, and the wakes
+lead that work, so no edge that the work needs is lost. From the idle
+condition, the first pop or descriptor opens the gates in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Work in cycle 0
+     - Branch of slice *s*
+     - Root of slice *s*
+     - Allocator root
+   * - ``core_pop[c]`` high, *s* = *c* / 8
+     - 1
+     - 2
+     - 1
+   * - a descriptor for queue *c* moves on ``rx_`` (``rx_valid`` and
+       ``rx_ready`` high), *s* = *c* / 8
+     - 2
+     - 3
+     - 5
+
+A grant to slice *s* follows ``grant_wake`` by one cycle, so the slice's
+branch and root gates are open in the cycle of ``grant_valid``.
+
+Reset
+~~~~~
+
+A core reset opens every gate of the core domain. The top's gates are open
+from the cycle after the third rising edge of ``clk`` after ``rst_n`` falls,
+when the top's logic enters reset, and the partitions' gates from the cycle
+after the fourth, until the reset ends. Only the gates of the crossing
+registers (``u_csr.u_gate_capture`` and ``u_csr.u_gate_response``) stay shut,
+because their data may be sampled by the ring side at any time, and the ring
+node's gates follow the ring reset.

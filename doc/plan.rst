@@ -34,7 +34,7 @@ reads and writes the indirection table and the counters.
    * - ``rxq``
      - top
      - steering unit, indirection table, ring node, steal counters,
-       reset synchronisers, clock trunk
+       reset synchronisers, clock trunk and branch gates
    * - ``rxq_slice``
      - ``u_slice0`` to ``u_slice3``
      - eight queues with their SRAMs and prefetch flops, head logic, lane
@@ -230,7 +230,7 @@ the edges that a request passes. The request is high in cycle 0.
      - allocator input flop
      - ``core_pop[c]`` from the pin
    * - 2
-     - slice pop flop (free-running)
+     - slice pop flop (ahead of the slice's root gate)
      - pop counted, crosses to the slice
    * - 3
      - slice lane flop
@@ -291,8 +291,8 @@ own.
 Home descriptors move on credits. The slice holds 5 home credits for each of
 its eight cores and spends one when a home descriptor enters its lane flop.
 When the descriptor leaves the port, the allocator sets ``home_credit[c]``
-from a flop for one cycle, and the slice captures it in a free-running flop
-and adds the credit back. A stalled port therefore keeps at most five of its
+from a flop for one cycle, and the slice captures it in a flop ahead of its
+root gate and adds the credit back. A stalled port therefore keeps at most five of its
 own descriptors in flight and never holds the lane, so the other cores of
 its slice go on at full rate.
 
@@ -310,19 +310,53 @@ Clocks
 
 ``clk`` enters at the south pin and ``ring_clk`` on the east edge. In mode
 ``func`` they run at 1.119 ns and 10 ns. In mode ``shift`` both run at 10 ns
-with ``scan_en`` high. The ``clk`` tree is balanced from the pin to the top's
-flops and to the clock pins of the five partitions, allowing for each
-partition's insertion delay from its timing model. Skew between any two
+with ``scan_en`` high.
+
+The ``clk`` tree of the top is a trunk with gated branches. The trunk runs
+from the pin to the allocator's clock pin, the steering unit, the core reset
+synchroniser and the branch gates of ``u_clock_root`` (``rxq_clock_root``).
+There are five branch gates, each an ``rxq_clock_gate``: one for each slice,
+which drives nothing but that slice's clock pin, and one for the top's
+register banks, which clocks ``u_csr`` (the steal counters, ``pop_error``,
+the request and response registers and the core side of the ring handshake).
+The allocator's branch has no gate, for the reason given in Clock gating and
+the idle condition. The tree is balanced from the pin to the top's flops and
+to the clock pins of the five partitions, through the gates, allowing for
+each partition's insertion delay from its timing model. Skew between any two
 ``clk`` registers, across all levels, is held to 100 ps, and to 30 ps between
 registers of the allocator and of a slice that talk to each other. One
 insertion delay per partition balances the tree only roughly, so after the
-tree is built each slice's clock pin gets delay buffers in the south channel
-toward the middle of the allocator's registers, timed on a global route,
-checked again on the routed wires, and trimmed by swapping the threshold
-voltage of the buffers that clock slices alone, which changes no wire. Between
-the domains only the handshake's request and acknowledge and the core's reset
-state pass, each through ``rxq_sync``. The data that they qualify is held
-stable while it is read.
+tree is built each slice's clock pin gets delay buffers in the south channel,
+between its gate and the pin, toward the middle of the allocator's
+registers, timed on a global route, checked again on the routed wires, and
+trimmed by swapping the threshold voltage of the buffers that clock slices
+alone, which changes no wire. A slice's branch carries its gate's delay
+where the allocator's branch has none, so the trunk must reach the slice
+gates early enough for the delay buffers to make up the difference.
+
+Each branch gate is placed where its branch leaves the trunk: a slice's gate
+in the south channel just below the slice's clock pin, ahead of its delay
+buffers, and the bank gate where the tree enters the east column. A gate at
+the pin would stop a few more trunk buffers, but its enable would be late.
+The enable of a slice's gate comes mostly from allocator flops that sit
+under the north pins. On the first-floorplan layout at SS, ``pop[7]`` reaches
+the allocator's south pin 847 ps after the clock edge at the ``clk`` pin, and
+the OR of the enable takes about 150 ps in synthesis. A gate at the pin sees
+its edge 28 ps after the pin and needs its enable 50 ps ahead of it, with
+34 ps of uncertainty, which leaves about 70 ps for the 250 um from the joint
+to the pin. Below the slice's clock pin the gate sees its edge about 235 ps
+after the pin, which leaves about 270 ps for about 150 um. These figures are
+estimates from a layout without the gates. The gates need no constraint of
+their own: the timer takes a clock-gating check at each enable from the gate
+cell's Liberty, the gated clocks are ``clk`` itself, and the second
+synchroniser of the ring's request is bounded with the other paths between
+the two clocks.
+
+Between the domains only the handshake's request and acknowledge and the
+core's reset state pass, each through ``rxq_sync``. The request is
+synchronised twice in the core domain, once in ``u_csr``, which acts on it,
+and once in ``u_clock_root``, which only opens the bank gate. The data that
+they qualify is held stable while it is read.
 
 Resets
 ~~~~~~
@@ -332,14 +366,20 @@ their own domains by ``rxq_reset_sync``: two synchroniser flops, then one
 delay flop. The second synchroniser flop gates the ready outputs of its
 domain (``rx_ready`` or ``ring_in_ready``), and the delay flop resets the top's
 logic one edge later. Each partition registers the top's reset once more on
-its own free-running clock. So a ready never comes from a flop that may be
-metastable, and no port accepts a transfer while the logic behind it is in
-reset. All logic uses synchronous reset, because no ASAP7 scan flop has an
-asynchronous one.
+its own clock, which for a slice comes through its branch gate. So a ready
+never comes from a flop that may be metastable, and no port accepts a
+transfer while the logic behind it is in reset. All logic uses synchronous
+reset, because no ASAP7 scan flop has an asynchronous one.
 
-The synchronised reset is ORed into every root and leaf clock-gate enable
-after the enable's own flop, so that a reset opens every gate on the edge
-after it arrives and reaches every flop.
+The synchronised reset is ORed into every branch, root and leaf clock-gate
+enable after the enable's own flop, so that a reset opens every gate on the
+edge after it arrives and reaches every flop. The branch gates also stay open
+for the first cycle after the reset ends, from a copy of the reset one edge
+late (``reset_seen_n``), so that each slice's reset register sees the release
+and the handshake in ``u_csr`` can leave its reset state. Because a branch
+gate opens on the edge after the reset arrives, as the partitions' own gates
+do, the reset reaches every flop in as many cycles as before, and the
+minimum lengths below are unchanged.
 
 A core reset alone clears the steering pipeline, every queue's pointers,
 occupancy, runs and pending pops, every steal buffer and lane, the ranking,
@@ -425,48 +465,217 @@ the interface.
 Clock gating and the idle condition
 -----------------------------------
 
-Each partition gates its whole tree at its clock port with a root gate
-(``rxq_clock_gate``). Its enable is computed by a few free-running flops from
-the work that the partition holds, the work that is arriving and the grants
-in flight. Leaf gates cover each queue, each port buffer, the ranking
-pipeline, the steering stages and each register bank of the top. ``scan_en``
-drives the test enable of every gate.
+Clocks are gated at three depths. A branch gate at the top stops a whole
+slice or the top's register banks, a root gate at each partition's clock
+port stops the rest of that partition, and leaf gates cover each queue, each
+port buffer, the ranking pipeline, the steering stages, the table and each
+register bank. Every gate is an ``rxq_clock_gate``, ``scan_en`` drives its
+test enable, and it passes the edge after a cycle in which its enable is
+high. A branch gate leaves out an edge only when no flop behind it would
+change on that edge, with one exception: behind the bank gate the request
+synchroniser of the registers sees a new ring access two edges late. So the
+branch gates change no cycle of the traffic through the slices and the
+allocator, and register accesses are made two cycles later.
 
-Every wake leads its work by at least one cycle, because the root gate
-passes only the edge after its enable rises.
-
-.. list-table:: Wakes
+.. list-table:: Gates with their enables
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 24 22 54
+
+   * - Gate
+     - Drives
+     - Enable, high in a cycle when any of these holds
+   * - ``u_clock_root.g_slice[s].u_slice_gate``
+     - clock pin of slice *s*
+     - an arrival for slice *s* in this cycle or in one of the two cycles
+       before (``arrival_delayed``, ``arrival_delayed_twice``),
+       ``busy[s]``, the core reset in this cycle or the one before
+   * - ``u_clock_root.u_bank_gate``
+     - ``u_csr``
+     - ``request_seen`` (``crossing_req`` through ``rxq_sync``),
+       ``crossing_ack``, ``steal_hit_valid`` in this cycle or the one before
+       (``hit_seen``), any bit of ``pop_drop``, the core reset in this cycle
+       or the one before
+   * - ``u_slice``\ *s*\ ``.u_wake.u_root_gate``
+     - the rest of the slice
+     - a pop, credit, enqueue wake or grant wake captured on the last edge,
+       work held one edge late, the slice's reset
+   * - ``u_alloc.u_root_gate``
+     - the allocator behind its input flops
+     - pops, lanes and ``busy`` of the slices, work held one edge late, the
+       allocator's reset
+
+An arrival for slice *s* is ``enq_wake[s]``, ``grant_wake[s]`` or any bit of
+``pop`` or ``home_credit`` for cores 8\ *s* to 8\ *s* + 7. All are partition
+or steering outputs from flops, so every enable is an OR of flops. The core
+reset counts while ``core_rst_n`` is low and in the first cycle after it
+rises.
+
+Slice branches
+~~~~~~~~~~~~~~
+
+A slice's flops that used to see every edge are its reset register and the
+flops that capture pops, credits, the enqueue wake and the grant wake, with
+the flop that holds its work one edge late. Behind the branch gate they see
+an edge only when the gate passes it, which is safe for these reasons:
+
+- An arrival opens the branch in its own cycle, so the slice captures it on
+  the next edge, and the first delayed copy keeps the branch open for the
+  edge after, on which the capture flop takes the zero that follows. While
+  the branch is closed every capture flop therefore holds zero and sees
+  zero.
+- The slice's root gate stays open for its work term one edge late. That
+  term is ``lane_valid``, ``result_valid``, ``enq_valid_q``, ``steal_ready``,
+  a pop request or a refill, and ``busy`` registers ``lane_valid``,
+  ``result_valid``, ``enq_valid_q``, ``steal_ready``, a pending pop or a
+  queue that holds entries. A refill needs entries, and a pop request needs
+  a pending pop or a pop captured on the last edge. So ``busy`` covers the
+  work term one cycle late, except for a pop captured one edge earlier,
+  which the second delayed copy covers. When the branch is closed, the
+  slice's root gate is closed as well.
+- ``busy`` is never stale when the slice's root gate closes, because that
+  gate passes one more edge after the work ends, which registers ``busy``
+  from the quiet state.
+- The argument uses the two port rules that the slice's own root gate
+  needs: ``enq_valid`` only in a cycle after ``enq_wake``, and
+  ``grant_valid`` only in a cycle after ``grant_wake``.
+
+A slice rebuilt later must keep ``busy`` covering its root gate's work term
+one cycle late, or the branch gate loses edges. A slice whose queues hold
+descriptors keeps its branch running, because ``busy`` is the only view of
+its state at the top, and its own root gate still stops the rest.
+
+Register banks
+~~~~~~~~~~~~~~
+
+``u_csr`` sits behind the bank gate as a whole, its request synchroniser
+included, because the steering unit and the ring node stay on their
+clocks. A ring access opens the gate when the copy of the request in
+``u_clock_root`` rises, two edges after the request, and the synchroniser in
+``u_csr`` then takes the request on the next two edges, so the core side
+acts on an access two cycles later than it would on a free-running clock.
+While the access is made the request is still high and the gate open, and
+from the acknowledge to the request's fall ``crossing_ack`` holds it open.
+The acknowledge falls only on the edge on which ``u_csr`` has seen the
+request low, so the gate never closes with the handshake half taken. This
+needs a request to stay high for at least four ``clk`` cycles, or ``u_csr``
+could catch one that the copy has already seen fall, and it does, because
+the ring node holds it for at least one ``ring_clk`` cycle. Table
+writes, counter writes and clears of ``pop_error`` are made only during an
+access. A steal hit opens the edge that registers it, and its delayed copy
+the edge that adds it to its counter. A dropped pop opens the edge that sets
+its ``pop_error`` bit. ``hit_core_q`` and ``hit_count_q`` may keep an old
+value while the gate is closed, which no logic reads without
+``hit_valid_q``.
+
+The allocator
+~~~~~~~~~~~~~
+
+The allocator's branch stays free-running. Its input flops take
+``core_pop`` and ``core_steal`` straight from the north pins in the cycle
+in which a request arrives, and the pop's latency of 5 cycles starts there,
+so nothing at the top knows of a pop or a change of a steal request a cycle
+ahead. A gate would need the 64 pins in its enable in the same cycle, with
+no lead, or a register stage at the top that would add a cycle to every pop
+and steal. The allocator's own root gate stops everything behind its input
+flops.
+
+Wakes
+~~~~~
+
+.. list-table:: Wakes and their lead
+   :header-rows: 1
+   :widths: 22 30 48
 
    * - Work
      - Wake
-     - Lead time
-   * - enqueue into a slice
-     - ``enq_wake``, registered at steering edge 2
-     - one cycle before ``enq_valid``
-   * - grant into a slice
-     - ``grant_wake``, from ranking stage 2
-     - one cycle before ``grant_valid``
-   * - pop into a slice
-     - captured by a free-running flop in the slice
-     - one cycle before the head logic
-   * - home credit into a slice
-     - captured by a free-running flop in the slice
-     - one cycle before the lane arbiter
-   * - lane into the allocator
-     - ``busy`` of the slice, registered from its next state
-     - at least one cycle before ``lane_valid``
-   * - pop or steal into the allocator
-     - free-running input flops
+     - Lead through the gates
+   * - pop into slice *s*
+     - ``pop[c]`` from the allocator's input flop
+     - opens the branch in the pop's cycle, so the edge that captures it
+       passes; the captured pop opens the slice's root gate one cycle
+       before the head logic takes it
+   * - home credit into slice *s*
+     - ``home_credit[c]``
+     - as a pop, one cycle before the lane arbiter counts it
+   * - enqueue into slice *s*
+     - ``enq_wake[s]``, registered at steering edge 2
+     - opens the branch in its own cycle, one cycle before ``enq_valid``;
+       its captured copy opens the root gate for the edge that takes
+       ``enq_valid``
+   * - grant into slice *s*
+     - ``grant_wake[s]``, from ranking stage 2
+     - opens the branch one cycle before ``grant_valid`` and the root gate
+       in the grant's own cycle
+   * - work held in slice *s* (lane, result, enqueue, steal buffer, pops,
+       entries)
+     - ``busy[s]``
+     - high from the edge after the work appears until the slice is quiet,
+       with the two delayed arrivals covering the first two cycles
+   * - ring access to the registers
+     - ``request_seen``
+     - open from the third edge after the request rises, two edges before
+       the registers' own synchroniser shows it
+   * - steal hit into a counter
+     - ``steal_hit_valid``, then ``hit_seen``
+     - one cycle before ``hit_valid_q`` is set, and one cycle before the
+       counter's own gate passes
+   * - dropped pop into ``pop_error``
+     - ``pop_drop``
+     - in the cycle in which the error gate's enable is high
+   * - core reset
+     - ``core_rst_n`` low, then ``reset_seen_n``
+     - every edge of the reset and the first edge after it
+   * - pop or steal request into the allocator
+     - none, free-running input flops
      - one cycle before the counters and the ranking
+
+Idle condition
+~~~~~~~~~~~~~~
 
 The block is idle when no descriptor is offered, no pop arrives, every
 ``core_steal`` is high as idle cores hold it, and every queue and buffer is
-empty. The ranking then stops, since no queue holds work. Only the top-level
-``clk`` trunk, the root-gate enable flops and the flops that capture inputs
-toggle, and the ring node passes the ring's flits on ``ring_clk``. Leaf gating
-alone would not do, because the clock trees are much of the idle power.
+empty. The ranking then stops, since no queue holds work.
+
+.. list-table:: Gates closed while idle
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Closed from
+   * - slice *s* branch
+     - the third cycle after its last arrival, once ``busy[s]`` is low;
+       ``busy[s]`` is low once the slice's queues and steal buffer are
+       empty, no pop is pending, and two edges have passed since its last
+       lane descriptor or grant result
+   * - bank branch
+     - the second cycle after the last ``steal_hit_valid``, the cycle after
+       the last ``pop_drop``, and the first cycle in which
+       ``crossing_ack`` and ``request_seen`` are both low
+   * - every root and leaf gate behind a closed branch
+     - its enable is low in the same cycle (for a slice's root gate, by the
+       argument in Slice branches)
+
+The last arrival of a slice after its last delivery is the home credit of
+that delivery, which is high in cycle *e* when the transfer at the core
+port is made on edge *e*. So a slice's branch is closed from cycle *e* + 3
+after its last home transfer.
+
+While idle, only these toggle: the ``clk`` pin's buffer and the trunk to the
+five branch gates, the allocator's clock pin and the steering unit; the
+steering unit's input, control and enqueue-wake flops and its five leaf
+gates, the table's included; the core reset synchroniser and the flops of
+``u_clock_root``; inside the allocator its reset register, its root gate's
+enable flop and the input flops of ``core_pop`` and ``core_steal``; and on
+``ring_clk`` the ring node passing the ring's flits. The four slices and
+``u_csr`` see no edge. Leaf gating alone would not do, because the clock
+trees are much of the idle power.
+
+Measured on the first-floorplan layouts, the slices kept 65 uW each of
+dynamic power while idle at SS and the branch of ``u_csr`` 205 uW (154 uW
+of it in its tree), against an estimated 15 uW for the new gates and flops.
+Taking these off gives an estimate of 2.46 mW idle at SS against 15.33 mW
+at full load, 16.0%, and 5.4% at TT. Leakage alone is 1.90 mW at SS, 12.4%
+of full load, so the limit at SS also needs the leakage to fall.
 
 Scan
 ----

@@ -43,6 +43,10 @@ module rxq
   logic                                    ring_ready_allow;
   logic                                    ring_logic_rst_n;
 
+  // clock branches
+  logic [NUM_SLICES-1:0]                   slice_clk;
+  logic                                    bank_clk;
+
   // enqueue bus
   logic [NUM_SLICES-1:0]                   enq_wake;
   logic [NUM_SLICES-1:0]                   enq_valid;
@@ -107,6 +111,24 @@ module rxq
     .rst_n       (ring_logic_rst_n)
   );
 
+  // gate the clock branches
+  rxq_clock_root u_clock_root (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .enq_wake        (enq_wake),
+    .pop             (pop),
+    .home_credit     (home_credit),
+    .grant_wake      (grant_wake),
+    .busy            (busy),
+    .slice_clk       (slice_clk),
+    .crossing_req    (crossing_req),
+    .crossing_ack    (crossing_ack),
+    .steal_hit_valid (steal_hit_valid),
+    .pop_drop        (pop_drop),
+    .bank_clk        (bank_clk)
+  );
+
   // steer the ingress
   rxq_steering u_steering (
     .clk               (clk),
@@ -130,7 +152,7 @@ module rxq
 
   // queue slices
   rxq_slice u_slice0 (
-    .clk          (clk),
+    .clk          (slice_clk[0]),
     .rst_n        (core_rst_n),
     .enq_wake     (enq_wake[0]),
     .enq_valid    (enq_valid[0]),
@@ -159,7 +181,7 @@ module rxq
   );
 
   rxq_slice u_slice1 (
-    .clk          (clk),
+    .clk          (slice_clk[1]),
     .rst_n        (core_rst_n),
     .enq_wake     (enq_wake[1]),
     .enq_valid    (enq_valid[1]),
@@ -188,7 +210,7 @@ module rxq
   );
 
   rxq_slice u_slice2 (
-    .clk          (clk),
+    .clk          (slice_clk[2]),
     .rst_n        (core_rst_n),
     .enq_wake     (enq_wake[2]),
     .enq_valid    (enq_valid[2]),
@@ -217,7 +239,7 @@ module rxq
   );
 
   rxq_slice u_slice3 (
-    .clk          (clk),
+    .clk          (slice_clk[3]),
     .rst_n        (core_rst_n),
     .enq_wake     (enq_wake[3]),
     .enq_valid    (enq_valid[3]),
@@ -307,7 +329,7 @@ module rxq
 
   // hold the registers
   rxq_csr u_csr (
-    .clk                 (clk),
+    .clk                 (bank_clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .crossing_req        (crossing_req),

@@ -109,3 +109,57 @@ do not change. The top has not been placed with the new ports, so its 40
 chains have not yet been shifted end to end. The partition views in ``views/``, which the top's early check reads in
 CI, were written again from the allocator and slice routed at the outline at
 RTL freeze, with the allocator's 20 scan pins.
+
+Clock branches of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure review, idle power, found the block's idle power at SS at
+19.03% of full load against 15%. The top's own cells kept 41% of their
+full-load power while idle, most of it in the free-running ``clk`` trunk to
+the 35 leaf gates of the registers, and each slice kept 65 uW of dynamic
+power in its free-running capture flops and the tree to them. The new unit
+``rxq_clock_root`` gates the branch of each slice and the branch of the
+register banks (``u_csr``) at the top, so an idle slice and the idle
+registers see no edge. The plan gives the enables, the wakes and the idle
+condition in its section Clock gating and the idle condition. No partition
+or partition port changed, and the allocator's branch stays free-running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Evidence after it
+   * - ``rxq_clock_root``: a branch gate for each slice and one for
+       ``u_csr``, with 12 flops for their enables; ``rxq`` clocks the
+       slices and ``u_csr`` from them.
+     - The closure review, idle power: 19.03% at SS against 15%, and the
+       top's own cells at 41% of their full-load power while idle.
+     - The bench's 16 items and the 12 four-state runs pass with the same
+       figures (``pop_latency_max`` 5, ``steal_latency_max`` 9). A
+       per-cycle trace of the core ports and the partitions' outputs is
+       the same with and without the gates in all 12 runs, except that the
+       core side takes each ring access to the registers two cycles later.
+       The top's synthesized netlist is equivalent to its RTL, with the
+       partitions as boxes.
+
+.. list-table:: Top synthesis, partitions as black boxes
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells
+     - 8,429
+     - 8,640
+   * - registers
+     - 2,388
+     - 2,400
+   * - area, um2
+     - 1,208.6
+     - 1,226.3
+
+From the first-floorplan figures the change should take idle power to
+about 16.0% at SS and 5.4% at TT. It has not been placed or routed yet, so
+the idle power, the enables' timing at the gates, the clock balance through
+the gates, the crossings and the mutants are unchecked.

@@ -132,3 +132,10 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The clock-gate probes reach inside the design, which the design's own bench
+# must not, so the idle run that judges the gates is a bench of its own.
+[[extra_bench]]
+top = "rxq_tb"
+files = ["model/rxq_model_pkg.sv", "tb/rxq_tb.sv", "tb/rxq_gate_probe.sv"]
+plusargs = ["+test=idle"]
