@@ -14,7 +14,8 @@ set_clock_uncertainty -setup 34 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 source [file join $constraints derates.sdc]
-source [file join $constraints rxq_alloc_ports.sdc]
+source [file join $constraints layout_outputs.sdc]
+with_outputs_as_signoff {source [file join $constraints rxq_alloc_ports.sdc]}
 
 # Leave scan_en free in the layout flow, so that shift paths get their hold
 # repair as well. The sign-off modes hold it by case analysis.
