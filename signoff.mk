@@ -24,7 +24,7 @@ signoff-rxq: gds-rxq
 	$(SIGNOFF) run signoff/rxq.toml -j $(SIGNOFF_THREADS)
 
 # Run the project's own checks of what the command does not measure
-signoff-own: bench-sim check-floorplan vt-share leakage idle-power-run scan-shift flat-timing clock-skew
+signoff-own: bench-sim check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift flat-timing clock-skew
 
 # Copy the partitions' abstracts and timing views for hand-off and for CI,
 # which routes no partition. The first line names the command that made them.

@@ -163,6 +163,11 @@ CHECK_LEVELS ?= rxq_slice
 check-floorplan:
 	python3 scripts/check_floorplan.py --pnr $(PNR_DIR) --flow $(FLOW_DIR) --outline $(TOP_OUTLINE) $(CHECK_LEVELS)
 
+# Hold every routed level to the same targets, and to its utilisation.
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	python3 scripts/check_floorplan.py --pnr $(PNR_DIR) --flow $(FLOW_DIR) --outline $(TOP_OUTLINE) --stage routed rxq_slice rxq_alloc rxq
+
 # Mend a partition's routed layout by ECO, then finish it again as the
 # flow's finish stage does, into the same final files: the slice's clock-pin
 # slew, and the allocator's last hold misses, which the open timer finds one

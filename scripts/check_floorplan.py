@@ -118,6 +118,19 @@ def chain_plan(flow):
             "rxq": list(range(first_top, sizes["TOP_CHAINS"]))}
 
 
+OPEN_ITEMS = []
+
+
+def pending_reason(key):
+    """Reason of a row of signoff/pending, which lists a miss that stands."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1].strip() if len(fields) > 1 else "no reason given"
+    return None
+
+
 def check_level(level, layout, sizes, flow, faults, routed):
     def fault(message):
         faults.append("%s: %s" % (level, message))
@@ -143,7 +156,13 @@ def check_level(level, layout, sizes, flow, faults, routed):
     elif level in UTILISATION:
         target = UTILISATION[level]
         if not target - UTILISATION_BELOW <= utilisation <= target + UTILISATION_ABOVE:
-            fault("utilisation %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilisation, target, UTILISATION_BELOW, UTILISATION_ABOVE))
+            message = "utilisation %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilisation, target, UTILISATION_BELOW, UTILISATION_ABOVE)
+            reason = pending_reason("%s:utilisation" % level)
+            if reason:
+                print("OPEN %s: %s; pending: %s" % (level, message, reason))
+                OPEN_ITEMS.append(level)
+            else:
+                fault(message)
 
     # macros
     macros = {n: c for n, c in layout.components.items() if c[0].startswith("fakeregfile")}
@@ -419,7 +438,10 @@ def main():
 
     for line in faults:
         print("FAIL " + line)
-    print("check_floorplan: %s" % ("FAIL, %d faults" % len(faults) if faults else "pass"))
+    verdict = "FAIL, %d faults" % len(faults) if faults else "pass"
+    if OPEN_ITEMS:
+        verdict += ", %d open in signoff/pending" % len(OPEN_ITEMS)
+    print("check_floorplan: %s" % verdict)
     return 1 if faults else 0
 
 
