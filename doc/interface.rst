@@ -758,6 +758,13 @@ condition, the first pop or descriptor opens the gates in these cycles:
 A grant to slice *s* follows ``grant_wake`` by one cycle, so the slice's
 branch and root gates are open in the cycle of ``grant_valid``.
 
+A ring access to a core register opens ``u_clock_root.u_bank_gate`` in the
+cycle after a synchroniser on the free-running clock shows its request, and
+the gate stays open at least until the acknowledge has fallen. When the
+gate was shut, the core side makes the access two ``clk`` cycles later than
+with the gate open. The response on the ring leaves in the same
+``ring_clk`` cycle in both cases.
+
 Reset
 ~~~~~
 

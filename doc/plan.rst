@@ -63,18 +63,29 @@ Steering
 ~~~~~~~~
 
 The steering unit has three stages. Edge 1 registers an accepted descriptor.
-Edge 2 registers the indirection-table entry, read with the index that
-folds the connection to 7 bits. The table is read once per descriptor and a
-stall holds the result, so a table write never reaches a descriptor that was
-accepted before it. Edge 3 registers the enqueue: ``enq_valid`` for slice
-*c* / 8 only, ``enq_queue`` = *c* mod 8 and ``enq_data``. These run east along
-the south channel to every slice. The wake of that slice, ``enq_wake``, is
-registered at edge 2, so it is high in the cycle before the enqueue.
+Edge 2 writes it, with the indirection-table entry read by the index that
+folds the connection to 7 bits, into a three-entry hold FIFO. The table is
+read once per descriptor and the FIFO keeps the result, so a table write
+never reaches a descriptor that was accepted before it. The head of the FIFO
+launches when the registered space bit of its queue is high, and edge 3
+registers the enqueue: ``enq_valid`` for slice *c* / 8 only, ``enq_queue`` =
+*c* mod 8 and ``enq_data``. These run east along the south channel to every
+slice.
 
-A descriptor whose queue shows no space waits in the third stage, the stages
-behind it hold, and ``rx_ready`` falls. ``rx_ready`` is a register and falls
-one cycle after the hold begins, so the first stage has a second entry for
-the descriptor accepted meanwhile.
+``enq_wake[s]`` is a register loaded at every edge with the OR, over the
+descriptor in stage 1 and every entry of the FIFO, of "this descriptor is
+for slice *s*". A descriptor that launches in cycle *n* - 1 was in stage 1 or
+in the FIFO in cycle *n* - 2, so ``enq_wake[s]`` is high in cycle *n* - 1
+before every ``enq_valid[s]`` in cycle *n*, and stays high in every cycle in
+which a descriptor for slice *s* waits. That holds however long the head
+waits for space and whatever the entries behind it address: a head for
+slice 0 that waits while the next entry is for slice 1 keeps both wakes high.
+
+A descriptor whose queue shows no space waits at the head of the FIFO, the
+entries behind it wait too, and ``rx_ready`` falls. ``rx_ready`` is a
+register, loaded high only while the entries left after the edge and a
+descriptor accepted in that cycle leave one entry free, so the descriptor
+accepted while the registered ready is still high always finds one.
 
 Queue slice
 ~~~~~~~~~~~
@@ -154,10 +165,16 @@ Steal allocator
 ~~~~~~~~~~~~~~~
 
 Edge 1 registers ``core_pop`` and ``core_steal`` in flops under the north
-pins. Each accepted pop goes on to its slice as ``pop[c]``. The allocator
-counts the outstanding pops of each core, from the pulse to the transfer of a
-home descriptor at the port, and drops a pop that would make a 16th. It
-reports the drop to the top on ``pop_drop``.
+pins. The allocator counts the outstanding pops of each core, from the pulse
+to the transfer of a home descriptor at the port, and drops a pop that would
+make a 16th. The limit is applied ahead of the input flop: ``pop[c]`` is
+itself the input flop, loaded with ``core_pop[c]`` only when the pop is
+admitted, and ``pop_drop[c]`` is its twin, loaded when it is not. Admission
+reads the registered count and, for a pop beside a home transfer, the
+transfer term of port *c*, so ``core_pop[c]`` and ``core_ready[c]`` pass a few
+gates before edge 1, inside their 500 ps input budget. ``pop[c]`` goes on to
+its slice and to the top's branch gates, and ``pop_drop[c]`` to the top,
+straight from these flops, so every partition output still leaves a flop.
 
 Ranking takes three stages. Stage 1 registers the occupancies that the slices
 report and picks one waiting thief, round robin by core number. A thief is a
@@ -320,43 +337,138 @@ which drives nothing but that slice's clock pin, and one for the top's
 register banks, which clocks ``u_csr`` (the steal counters, ``pop_error``,
 the request and response registers and the core side of the ring handshake).
 The allocator's branch has no gate, for the reason given in Clock gating and
-the idle condition. The tree is balanced from the pin to the top's flops and
-to the clock pins of the five partitions, through the gates, allowing for
-each partition's insertion delay from its timing model. Skew between any two
-``clk`` registers, across all levels, is held to 100 ps, and to 30 ps between
-registers of the allocator and of a slice that talk to each other. One
-insertion delay per partition balances the tree only roughly, so after the
-tree is built each slice's clock pin gets delay buffers in the south channel,
-between its gate and the pin, toward the middle of the allocator's
-registers, timed on a global route, checked again on the routed wires, and
-trimmed by swapping the threshold voltage of the buffers that clock slices
-alone, which changes no wire. A slice's branch carries its gate's delay
-where the allocator's branch has none, so the trunk must reach the slice
-gates early enough for the delay buffers to make up the difference.
+the idle condition.
 
-Each branch gate is placed where its branch leaves the trunk: a slice's gate
-in the south channel just below the slice's clock pin, ahead of its delay
-buffers, and the bank gate where the tree enters the east column. A gate at
-the pin would stop a few more trunk buffers, but its enable would be late.
-The enable of a slice's gate comes mostly from allocator flops that sit
-under the north pins. On the first-floorplan layout at SS, ``pop[7]`` reaches
-the allocator's south pin 847 ps after the clock edge at the ``clk`` pin, and
-the OR of the enable takes about 150 ps in synthesis. A gate at the pin sees
-its edge 28 ps after the pin and needs its enable 50 ps ahead of it, with
-34 ps of uncertainty, which leaves about 70 ps for the 250 um from the joint
-to the pin. Below the slice's clock pin the gate sees its edge about 235 ps
-after the pin, which leaves about 270 ps for about 150 um. These figures are
-estimates from a layout without the gates. The gates need no constraint of
-their own: the timer takes a clock-gating check at each enable from the gate
-cell's Liberty, the gated clocks are ``clk`` itself, and the second
-synchroniser of the ring's request is bounded with the other paths between
-the two clocks.
+The tree builder balances the top's flops, those of ``u_csr`` behind the
+bank gate included, against the clock pins of the five partitions, allowing
+for each partition's insertion delay from its timing model. Skew between any
+two ``clk`` registers, across all levels, is held to 100 ps, and to 30 ps
+between registers of the allocator and of a slice that talk to each other.
+One insertion delay per partition balances the tree only roughly, so three
+steps of the flow then set each slice's branch against the allocator's,
+which is left as the tree builder made it because the core port budgets
+count from the top's registers:
+
+1. ``clock_balance.tcl`` puts delay buffers in the south channel between
+   each slice's gate and its clock pin, timed on a global route, until the
+   middle of the slice's registers (midway between early and late arrival)
+   is nearest the middle of the allocator's without passing it.
+2. ``clock_route.tcl`` times the routed wires and adds one more buffer where
+   a slice still falls more than 20 ps short.
+3. ``clock_trim.tcl`` swaps the threshold voltage of the buffers that clock
+   slices alone, which changes no wire, to bring every slice nearest its
+   aim.
+
+A slice's branch carries its gate's delay where the allocator's branch has
+none, so the trunk must reach the slice gates early enough for the delay
+buffers to make up the difference. All three steps aim at the slow corner.
+Nothing is tuned at FF, where the gate and the delay buffers of a slice's
+branch and the trunk buffers of the allocator's do not scale alike, so the
+skew at FF is what the balance at SS leaves. ``make clock-skew`` measures
+both bounds at SS and at FF on the routed layouts, and sign-off's hold
+check at FF and ``make flat-timing`` at FF judge the paths between the
+allocator and the slices that this skew reaches.
+
+No step of the flow moves the bank branch. Its registers are the top's own
+and are balanced by the tree builder with the top's other registers, the
+steering unit's among them, and with the allocator's clock pin. On the
+first-floorplan layout, without the gate, ``u_csr``'s registers saw their
+edge 509 to 524 ps after the pin and the steering unit's wake flops 518 ps.
+The bank's paths are top paths: to the steering unit (the table write, and
+the table read into the response registers), from the allocator's report
+flops (``steal_hit_*``, ``pop_drop``) and across the crossing. Sign-off times
+them at SS and FF with the allocator's timing model, ``make flat-timing``
+times them through the allocator at both corners, and their skew counts in
+the 100 ps across the levels of ``make clock-skew``. The 30 ps bound does not
+apply, because ``u_csr`` exchanges no signal with a slice.
 
 Between the domains only the handshake's request and acknowledge and the
-core's reset state pass, each through ``rxq_sync``. The request is
-synchronised twice in the core domain, once in ``u_csr``, which acts on it,
-and once in ``u_clock_root``, which only opens the bank gate. The data that
-they qualify is held stable while it is read.
+core's reset state pass, each through ``rxq_sync``. The data that they
+qualify is held stable while it is read. The request is synchronised twice
+in the core domain, for the reason given in Register banks, and both
+synchronisers are bounded with the other paths between the two clocks.
+
+Branch gate enables
+~~~~~~~~~~~~~~~~~~~
+
+The flow places no part of ``u_clock_root`` by hand. In placement each slice
+gate lands in the south channel just below the slice's clock pin, ahead of
+its delay buffers, and the bank gate in the east column, where the tree
+enters it. The placer is free to put each gate's OR and flops anywhere
+between the gate and the sources of its terms, within the budgets below. A gate at the ``clk`` pin would stop a few more trunk
+buffers, but it sees its edge 28 ps after the pin, which would leave about
+70 ps for the 250 um from the joint.
+
+An enable must reach its gate by the gate's edge plus the period, less
+34 ps of uncertainty and about 50 ps of the cell's setup. A slice gate sees
+its edge about 240 ps after the pin (237 to 243 ps at the delay buffers'
+inputs on the first-floorplan layout at SS), so its enable is due at about
+1,275 ps, and with about 150 ps for the OR each term is due at the OR's
+input by about 1,125 ps. The bank gate sees its edge no earlier, and its OR
+of 38 inputs takes about 170 ps, so its terms are due by about 1,105 ps.
+The table gives what each term leaves for its wires and for the place of
+the OR. The figures are estimates from the first-floorplan layout at SS,
+which has no gates, with each launch time read at the term's source pin.
+
+.. list-table:: Enable terms at SS
+   :header-rows: 1
+   :widths: 30 36 14 20
+
+   * - Term
+     - Launched by
+     - Leaves, ps
+     - Left, ps
+   * - ``pop[c]``, ``home_credit[c]`` (slice gate)
+     - allocator flops, at its south pins
+     - 823 to 857
+     - 268 to 302
+   * - ``grant_wake[s]`` (slice gate)
+     - ranking stage 2, at the allocator's south pins
+     - 790 to 810
+     - 315 to 335
+   * - ``busy[s]`` (slice gate)
+     - slice flop, at its north pin
+     - 805 to 814
+     - 311 to 320
+   * - ``enq_wake[s]`` (slice gate)
+     - steering flop in the south channel
+     - 576 to 608
+     - 517 to 549
+   * - ``arrival_delayed``, ``arrival_delayed_twice``, ``reset_seen_n``
+       (slice gate)
+     - flops of ``u_clock_root``
+     - about 580
+     - about 545
+   * - core reset (slice gate)
+     - delay flop of ``u_core_reset_sync``, through the reset net
+     - 657 to 899
+     - 226 to 468
+   * - ``pop_drop``, ``steal_hit_valid`` (bank gate)
+     - allocator flops, at the east end of its south edge
+     - 828 to 849
+     - 256 to 277
+   * - ``crossing_ack`` (bank gate)
+     - ``u_csr.ack_q`` in the east column
+     - 607
+     - 498
+   * - ``request_seen``, ``hit_seen`` (bank gate)
+     - flops of ``u_clock_root``
+     - about 580
+     - about 525
+   * - core reset (bank gate)
+     - as for the slice gates
+     - up to 899
+     - 206
+
+Hold at the enables is not at risk at FF. Every term leaves a flop at a leaf
+of the tree, which sees its edge later than a gate near the top of its
+branch, and the cell's hold requirement at the enable is negative. These
+budgets are a requirement on the layout and need no constraint of their own:
+the timer takes a clock-gating check at each gate's enable from the cell's
+Liberty, the gated clocks are ``clk`` itself, and sign-off's slack check
+judges the checks at every corner, setup at SS and hold at FF, in mode
+``func``, where ``scan_en`` is held at 0. A placement that breaks a budget
+fails there.
 
 Resets
 ~~~~~~
@@ -472,10 +584,11 @@ port buffer, the ranking pipeline, the steering stages, the table and each
 register bank. Every gate is an ``rxq_clock_gate``, ``scan_en`` drives its
 test enable, and it passes the edge after a cycle in which its enable is
 high. A branch gate leaves out an edge only when no flop behind it would
-change on that edge, with one exception: behind the bank gate the request
-synchroniser of the registers sees a new ring access two edges late. So the
-branch gates change no cycle of the traffic through the slices and the
-allocator, and register accesses are made two cycles later.
+change on that edge, with one exception: the request synchroniser of the
+registers sits behind the bank gate and sees a ring access only after the
+gate has opened. So the branch gates change no cycle of the traffic through
+the slices and the allocator, and the core side of a register access runs
+two edges later (see Register banks).
 
 .. list-table:: Gates with their enables
    :header-rows: 1
@@ -516,28 +629,58 @@ Slice branches
 A slice's flops that used to see every edge are its reset register and the
 flops that capture pops, credits, the enqueue wake and the grant wake, with
 the flop that holds its work one edge late. Behind the branch gate they see
-an edge only when the gate passes it, which is safe for these reasons:
+an edge only when the gate passes it. The branch enable, the slice's root
+enable and ``busy`` are given below, with *x*\ (*n*) the value of *x* in
+cycle *n*. A register keeps its value over an edge that does not reach it.
+``reset_seen_n``, ``arrival_delayed`` and ``arrival_delayed_twice`` are the
+top's flops on the trunk. ``reset_n``, the captures and ``work_held`` are
+slice flops behind the branch gate, and ``busy`` is behind the slice's root
+gate as well.
+
+::
+
+   arrival[s](n)  = enq_wake[s](n) | grant_wake[s](n)
+                  | (pop[8s+7:8s](n) != 0) | (home_credit[8s+7:8s](n) != 0)
+   reset_open(n)  = ~core_rst_n(n) | ~core_rst_n(n-1)
+   branch[s](n)   = arrival[s](n) | arrival[s](n-1) | arrival[s](n-2)
+                  | busy[s](n) | reset_open(n)
+
+   event(n)       = (pop_capture(n) != 0) | (credit_capture(n) != 0)
+                  | enq_wake_capture(n) | grant_wake_capture(n)
+   work(n)        = lane_valid(n) | result_valid(n) | enq_valid_q(n)
+                  | steal_ready(n) | request_any(n) | (refill_active(n) != 0)
+   work_held(n)   = work(n-1) | event(n-1)
+   root(n)        = event(n) | work_held(n) | ~reset_n(n)
+   busy(n)        = lane_valid(n-1) | result_valid(n-1) | enq_valid_q(n-1)
+                  | steal_ready(n-1) | pending_any(n-1) | (holds(n-1) != 0)
+
+Edge *n* + 1 reaches slice *s* when ``branch[s](n)`` or ``scan_en`` is high,
+and its logic behind the root gate when ``root(n)`` is high as well. The
+captures follow the branch's inputs by one edge, so ``event(n)`` =
+``arrival[s](n-1)`` and ``reset_n(n)`` = ``core_rst_n(n-1)``. This is safe
+for these reasons:
 
 - An arrival opens the branch in its own cycle, so the slice captures it on
   the next edge, and the first delayed copy keeps the branch open for the
   edge after, on which the capture flop takes the zero that follows. While
   the branch is closed every capture flop therefore holds zero and sees
   zero.
-- The slice's root gate stays open for its work term one edge late. That
-  term is ``lane_valid``, ``result_valid``, ``enq_valid_q``, ``steal_ready``,
-  a pop request or a refill, and ``busy`` registers ``lane_valid``,
-  ``result_valid``, ``enq_valid_q``, ``steal_ready``, a pending pop or a
-  queue that holds entries. A refill needs entries, and a pop request needs
-  a pending pop or a pop captured on the last edge. So ``busy`` covers the
-  work term one cycle late, except for a pop captured one edge earlier,
-  which the second delayed copy covers. When the branch is closed, the
-  slice's root gate is closed as well.
-- ``busy`` is never stale when the slice's root gate closes, because that
-  gate passes one more edge after the work ends, which registers ``busy``
-  from the quiet state.
+- A pop request (``request_any``) needs a pending pop or a pop captured on
+  the last edge, and a refill needs entries, so ``work(n)`` implies
+  ``busy(n+1)`` or ``arrival[s](n-1)``. Every term of ``root(n)`` is then a
+  term of ``branch[s](n)``: ``event(n)`` through ``arrival[s](n-1)``,
+  ``event(n-1)`` through ``arrival[s](n-2)``, ``work(n-1)`` through
+  ``busy(n)`` or ``arrival[s](n-2)``, and ``~reset_n(n)`` through
+  ``reset_open(n)``. When the branch is closed, the slice's root gate is
+  closed as well.
+- ``busy(n+1)`` registers cycle *n* whenever ``work(n)`` is high, because
+  the root gate is open in every cycle with work, and after the work ends
+  ``work_held`` opens it for one more edge, which registers ``busy`` from
+  the quiet state. So ``busy`` is never stale when the root gate closes.
 - The argument uses the two port rules that the slice's own root gate
   needs: ``enq_valid`` only in a cycle after ``enq_wake``, and
-  ``grant_valid`` only in a cycle after ``grant_wake``.
+  ``grant_valid`` only in a cycle after ``grant_wake``. Without them a cycle
+  could hold work that no event or earlier work opened the root gate for.
 
 A slice rebuilt later must keep ``busy`` covering its root gate's work term
 one cycle late, or the branch gate loses edges. A slice whose queues hold
@@ -548,24 +691,80 @@ Register banks
 ~~~~~~~~~~~~~~
 
 ``u_csr`` sits behind the bank gate as a whole, its request synchroniser
-included, because the steering unit and the ring node stay on their
-clocks. A ring access opens the gate when the copy of the request in
-``u_clock_root`` rises, two edges after the request, and the synchroniser in
-``u_csr`` then takes the request on the next two edges, so the core side
-acts on an access two cycles later than it would on a free-running clock.
-While the access is made the request is still high and the gate open, and
-from the acknowledge to the request's fall ``crossing_ack`` holds it open.
-The acknowledge falls only on the edge on which ``u_csr`` has seen the
-request low, so the gate never closes with the handshake half taken. This
-needs a request to stay high for at least four ``clk`` cycles, or ``u_csr``
-could catch one that the copy has already seen fall, and it does, because
-the ring node holds it for at least one ``ring_clk`` cycle. Table
-writes, counter writes and clears of ``pop_error`` are made only during an
-access. A steal hit opens the edge that registers it, and its delayed copy
-the edge that adds it to its counter. A dropped pop opens the edge that sets
-its ``pop_error`` bit. ``hit_core_q`` and ``hit_count_q`` may keep an old
-value while the gate is closed, which no logic reads without
-``hit_valid_q``.
+included, because the steering unit and the ring node stay on their clocks.
+Its handshake is the one it had on a free-running clock: it acts only on its
+own copy of the request, waits in ``WAIT_LOW`` after a core reset, and moves
+from ``IDLE`` to ``ACCESS`` to ``DONE`` on fixed edges. A second copy,
+``request_seen`` from ``u_clock_root.u_request_sync`` on the trunk, only
+opens the gate, because the registers' own copy cannot see a request while
+the gate is shut. The table counts edges from the first edge at which a
+first synchroniser stage samples the request high: the one in
+``u_clock_root`` when the gate was shut, the one in ``u_csr`` otherwise.
+
+.. list-table:: Ring access through the bank gate
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Gate shut before the access
+     - Free-running clock, or gate held open by other work
+   * - 1
+     - first stage of ``request_seen``
+     - first stage in ``u_csr``
+   * - 2
+     - ``request_seen`` high, enable high in cycle 2
+     - ``req_synced`` high, request registers loaded at the next edge
+   * - 3
+     - first stage in ``u_csr``
+     - state ``ACCESS``, the access made in cycle 3
+   * - 4
+     - ``req_synced`` high
+     - ``crossing_ack`` high
+   * - 5
+     - state ``ACCESS``, the access made in cycle 5
+     -
+   * - 6
+     - ``crossing_ack`` high
+     -
+
+So the core side runs two edges later when the gate was shut, and the
+acknowledge rises at most four edges after ``request_seen`` (edges 3 to 6).
+For those four edges the enable needs ``request_seen`` high in cycles 2 to
+5, which the request gives if it is sampled high at edges 1 to 4. Counting
+one edge lost to a metastable first sample, the request must stay high for
+5 ``clk`` cycles (5.6 ns) at the core side. It stays high for at least one
+``ring_clk`` cycle, 10 ns or 8.9 ``clk`` cycles, because ``crossing_req_q``
+is a ``ring_clk`` register with synchronous reset, and every way of lowering
+it (the acknowledge seen, the core reset seen, or a ring reset) takes effect
+at a ``ring_clk`` edge after the one that raised it. That leaves 3.9 cycles
+of margin, and the acknowledge (edge 6, at most 6.7 ns after the request
+rises) is always up before a ring reset can withdraw the request. From then
+``crossing_ack`` holds the gate open until ``u_csr`` has seen the request low
+and lowered the acknowledge, so the gate cannot close in the middle of an
+access, and the enable needs no term for ``u_csr``'s state.
+
+The two synchronisers reconverge only in the gate's enable, and they
+differ by at most one edge at each change of the request, or two at its
+rise while the gate is shut. Neither loses or repeats an access. At the rise
+``u_csr`` cannot act before its own copy shows the request, and the gate is
+open from ``request_seen`` until the acknowledge. At the fall the
+acknowledge holds the gate until ``u_csr``'s copy has seen the request low,
+and a copy in ``u_clock_root`` that lags lets one more edge reach an idle
+``u_csr``.
+
+A ring response does not move. With both crossing paths at their 1,119 ps
+bound and one sample lost to metastability, the acknowledge reaches the
+ring node's synchroniser at most about 9.1 ns after the ``ring_clk`` edge
+that raised the request, or 6.9 ns when the gate was open. Both are inside
+the 10 ns ring cycle, so the ring node's next edge takes the acknowledge in
+either case and the response leaves in the same ``ring_clk`` cycle.
+
+Table writes, counter writes and clears of ``pop_error`` are made only
+during an access. A steal hit opens the edge that registers it, and its
+delayed copy the edge that adds it to its counter. A dropped pop opens the
+edge that sets its ``pop_error`` bit. ``hit_core_q`` and ``hit_count_q``
+may keep an old value while the gate is closed, which no logic reads
+without ``hit_valid_q``.
 
 The allocator
 ~~~~~~~~~~~~~
@@ -598,10 +797,11 @@ Wakes
      - ``home_credit[c]``
      - as a pop, one cycle before the lane arbiter counts it
    * - enqueue into slice *s*
-     - ``enq_wake[s]``, registered at steering edge 2
-     - opens the branch in its own cycle, one cycle before ``enq_valid``;
-       its captured copy opens the root gate for the edge that takes
-       ``enq_valid``
+     - ``enq_wake[s]``, registered from steering stage 1 and the hold FIFO
+     - high in every cycle after a descriptor for slice *s* enters stage 1
+       until the cycle of its ``enq_valid``, so it opens the branch at
+       least one cycle ahead; its captured copy opens the root gate for the
+       edge that takes ``enq_valid``
    * - grant into slice *s*
      - ``grant_wake[s]``, from ranking stage 2
      - opens the branch one cycle before ``grant_valid`` and the root gate
@@ -613,8 +813,9 @@ Wakes
        with the two delayed arrivals covering the first two cycles
    * - ring access to the registers
      - ``request_seen``
-     - open from the third edge after the request rises, two edges before
-       the registers' own synchroniser shows it
+     - high from cycle 2 of the access, so the gate passes edges 3 to 6
+       (table Ring access through the bank gate), after which
+       ``crossing_ack`` holds it
    * - steal hit into a counter
      - ``steal_hit_valid``, then ``hit_seen``
      - one cycle before ``hit_valid_q`` is set, and one cycle before the
@@ -635,6 +836,16 @@ Idle condition
 The block is idle when no descriptor is offered, no pop arrives, every
 ``core_steal`` is high as idle cores hold it, and every queue and buffer is
 empty. The ranking then stops, since no queue holds work.
+
+The idle run of the testbench (``+test=idle``), whose activity the idle
+power is read from, makes that condition as follows. Both resets are
+applied at their minimum lengths and released, and the run starts once
+``rx_ready`` is high. From then ``rx_valid`` and every ``core_pop`` stay low,
+every ``core_ready`` stays high, and no flit is offered on the ring
+(``ring_in_valid`` low, ``ring_out_ready`` high), with ``ring_clk`` running at
+10 ns. Every ``core_steal`` rises at one edge and stays high. The idle window
+starts 200 ``clk`` cycles later and lasts 4,000 cycles, between the bench's
+``idle_start_ns`` and ``idle_end_ns`` figures.
 
 .. list-table:: Gates closed while idle
    :header-rows: 1
@@ -666,16 +877,24 @@ steering unit's input, control and enqueue-wake flops and its five leaf
 gates, the table's included; the core reset synchroniser and the flops of
 ``u_clock_root``; inside the allocator its reset register, its root gate's
 enable flop and the input flops of ``core_pop`` and ``core_steal``; and on
-``ring_clk`` the ring node passing the ring's flits. The four slices and
-``u_csr`` see no edge. Leaf gating alone would not do, because the clock
-trees are much of the idle power.
+``ring_clk`` the ring node's ungated flops and synchronisers. The four
+slices and ``u_csr`` see no edge. Leaf gating alone would not do, because
+the clock trees are much of the idle power.
 
-Measured on the first-floorplan layouts, the slices kept 65 uW each of
-dynamic power while idle at SS and the branch of ``u_csr`` 205 uW (154 uW
-of it in its tree), against an estimated 15 uW for the new gates and flops.
-Taking these off gives an estimate of 2.46 mW idle at SS against 15.33 mW
-at full load, 16.0%, and 5.4% at TT. Leakage alone is 1.90 mW at SS, 12.4%
-of full load, so the limit at SS also needs the leakage to fall.
+The figures for the gates are estimates. On the first-floorplan layouts,
+which have no branch gates, each slice kept 65 uW of dynamic power while
+idle at SS and the branch of ``u_csr`` 205 uW (154 uW of it in its tree).
+Taking these off, and adding an estimated 15 uW for the new gates and
+flops, gives about 2.46 mW idle at SS against 15.33 mW at full load, or
+16.0%, and 5.4% at TT. The gates alone therefore do not meet the limit at
+SS. Leakage is 1.90 mW there, 12.4% of full load, and the same in both runs,
+so removing *x* of it brings the ratio to (2.46 - *x*) / (15.33 - *x*): the
+limit needs *x* of at least 0.19 mW, and the 8% leakage budget 0.73 mW. The
+threshold-voltage swap ECO, which moves cells with setup slack at SS to a
+higher-threshold twin of the same footprint after routing, is what brings
+SS under 15%. The measured figures of this revision come from
+``make idle-power-run`` on the final layouts and replace these estimates
+once those layouts are built.
 
 Scan
 ----
@@ -688,7 +907,20 @@ inserted after the floorplan and stitched by location after the first global
 placement: each clock domain of a level is cut into vertical stripes of equal
 flop count, one for each chain, and a chain runs north and back south through
 its stripe, so that both its ends lie at the south edge. Flops inside
-``rxq_sync`` and ``rxq_reset_sync`` are kept out of every chain.
+``rxq_sync`` and ``rxq_reset_sync`` are kept out of every chain, which
+includes both synchronisers of the ring's request (``u_csr.u_req_sync`` and
+``u_clock_root.u_request_sync``).
+
+``scan_en`` drives the test enable of every clock gate, the five branch
+gates included, so while it is high every gate passes every edge and the
+chains behind the gates shift like the others. The flops of
+``u_clock_root`` are ordinary ``clk`` flops of the top and sit in chains 36
+to 38, and ``u_csr``'s flops, behind the bank gate, are ``clk`` flops of the
+top as well, since a gated clock belongs to the clock that it gates. The
+constraints of mode ``func`` hold ``scan_en`` at 0 by case analysis, so the
+gates are timed on their enables, and those of mode ``shift`` hold it at 1.
+Hold on the hops of a chain between a gated branch and the trunk is timed in
+mode ``shift`` at FF by sign-off's slack check.
 
 .. list-table:: Scan chains
    :header-rows: 1
