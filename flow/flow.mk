@@ -84,9 +84,13 @@ $(call results_of,$(1))/1_2_yosys.sdc: $(call sdc_of,$(1))
 	mkdir -p $$(dir $$@)
 	cmp -s $$< $$@ || cp $$< $$@
 
-# Read them into the first database, with the partition views at the top.
-$(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call results_of,$(1))/1_2_yosys.sdc $(PNR_FLOW_DEPS) \
-  $(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)
+# Read them into the first database, with the partition views at the top,
+# and again when the layout tool's settings change in content.
+$(call results_of,$(1))/tools.stamp: FORCE
+	$$(call settings_stamp,$$@,$(PNR_FLOW_DEPS),$(call results_of,$(1))/1_2_yosys.v)
+
+$(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call results_of,$(1))/1_2_yosys.sdc $(call results_of,$(1))/tools.stamp \
+  $(if $(filter rxq,$(1)),$(call results_of,rxq)/partitions.stamp)
 	$(call run_flow,$(1),do-1_synth)
 
 # Place again from the floorplan when a placement setting changes.
@@ -132,6 +136,12 @@ gds-$(1): route-$(1) $(call results_of,$(1))/finish.stamp
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top starts again when a partition's abstract changes in content. A
+# new timing view alone, as after an ECO that swaps cells in place, is read
+# by the stages that time.
+$(call results_of,rxq)/partitions.stamp: FORCE $(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef
+	$(call settings_stamp,$@,$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef,$(call results_of,rxq)/1_2_yosys.v)
 
 .PHONY: FORCE
 FORCE:
