@@ -7,18 +7,18 @@ rxq_alloc,bench_pop_latency_max,5
 rxq_alloc,bench_steady_end_ns,9664
 rxq_alloc,bench_steady_start_ns,704
 rxq_alloc,bench_steal_latency_max,9
-rxq_alloc,cell_area_um2,12534.9
-rxq_alloc,core_area_um2,19978.7
-rxq_alloc,die_area_um2,20326.5
+rxq_alloc,cell_area_um2,11419.4
+rxq_alloc,core_area_um2,25204.4
+rxq_alloc,die_area_um2,25592.8
 rxq_alloc,excepted_endpoints,0
 rxq_alloc,exceptions,2
-rxq_alloc,hold_slack_ns,0.004226
+rxq_alloc,hold_slack_ns,0.00521
 rxq_alloc,period_ns,1.119
-rxq_alloc,power_mw,5.15979
-rxq_alloc,setup_slack_ns,0.010198
-rxq_alloc,synth_cells,46597
-rxq_alloc,timed_endpoints,86106
-rxq_alloc,wire_length_um,698659
+rxq_alloc,power_mw,4.33246
+rxq_alloc,setup_slack_ns,0.034222
+rxq_alloc,synth_cells,48316
+rxq_alloc,timed_endpoints,86138
+rxq_alloc,wire_length_um,478137
 rxq_slice,bench_cycles,11151
 rxq_slice,bench_idle_end_ns,4848
 rxq_slice,bench_idle_start_ns,368
@@ -27,15 +27,15 @@ rxq_slice,bench_pop_latency_max,5
 rxq_slice,bench_steady_end_ns,9664
 rxq_slice,bench_steady_start_ns,704
 rxq_slice,bench_steal_latency_max,9
-rxq_slice,cell_area_um2,3733.85
-rxq_slice,core_area_um2,6198.48
-rxq_slice,die_area_um2,7838.21
+rxq_slice,cell_area_um2,3276.48
+rxq_slice,core_area_um2,7550.81
+rxq_slice,die_area_um2,9268.21
 rxq_slice,excepted_endpoints,0
 rxq_slice,exceptions,2
-rxq_slice,hold_slack_ns,0.010028
+rxq_slice,hold_slack_ns,0.006811
 rxq_slice,period_ns,1.119
-rxq_slice,power_mw,21.9591
-rxq_slice,setup_slack_ns,0.104476
+rxq_slice,power_mw,21.6635
+rxq_slice,setup_slack_ns,0.083224
 rxq_slice,synth_cells,21461
 rxq_slice,timed_endpoints,17320
-rxq_slice,wire_length_um,200339
+rxq_slice,wire_length_um,187157
