@@ -186,6 +186,106 @@ last column names the run that must pass for each finding.
        the request low.
      - ``+test=pops``, ``+test=reset_core``
 
+Review of the branch clock gates
+--------------------------------
+
+The branch gates at the top (Clock gating and the idle condition) change
+the clocking architecture after RTL freeze, so the changed plan was reviewed
+again, by a reviewer with no part in it who read only the requirements and
+the plan. Findings G1 to G12 follow, each with the answer that the plan now
+gives and the run that covers it. The probed run is the extra bench run
+``+test=idle`` with tb/rxq_gate_probe.sv, since the design's own bench may
+not look inside the design.
+
+.. list-table:: Findings on the branch gates
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - G1
+     - A ring reset drops the request before the acknowledge, the bank gate
+       closes and an access is left half done.
+     - must fix
+     - No RTL change: the acknowledge rises at most four edges after the
+       trunk's copy of the request, and the shortest request is one ring
+       cycle (8.9 ``clk`` cycles). The plan states the bound and its reason
+       (Register banks).
+     - probed run, ``crossing_reset_sweep``
+   * - G2
+     - The ring request is synchronised twice, in ``u_clock_root`` and
+       ``u_csr``, and the copies reconverge through the gate enable.
+     - should fix
+     - The plan gives the reason: ``u_csr`` acts only on its own copy, the
+       trunk's copy only opens the gate, and they differ by at most two
+       edges.
+     - sign-off crossings on the gated top (8 of 8), probed run
+       ``report_crossings``
+   * - G3
+     - The enable of a branch gate is budgeted for ``pop`` alone.
+     - should fix
+     - A budget for every term at both kinds of gate (Branch gate enables);
+       the gates stand in the south channel under each slice's clock pin
+       and in the east column.
+     - sign-off clock-gating checks in ``slack`` on the routed top
+   * - G4
+     - Skew at FF between the gated slice branches and the ungated
+       allocator branch.
+     - should fix
+     - The slice pins are balanced to the allocator at SS; skew and hold at
+       FF are judged, not tuned.
+     - ``make clock-skew`` and ``make flat-timing`` at SS and FF, sign-off
+       hold at FF
+   * - G5
+     - No method for balancing the bank branch against the steering unit
+       and the allocator.
+     - should fix
+     - The tree builder balances it; the plan says so.
+     - ``make clock-skew``, sign-off hold at FF
+   * - G6
+     - The branch, root and busy enables are not precise enough to check.
+     - should fix
+     - Equations with cycle indices (Slice branches).
+     - probed run, the twin with the branch enables forced high compared
+       every cycle, and the nesting check
+   * - G7
+     - The enqueue wake for a descriptor that waits for space.
+     - should fix
+     - ``enq_wake`` is loaded from every entry that waits, so it leads every
+       ``enq_valid``; the plan's steering text now matches the RTL.
+     - ``boundary_sweep`` and the enqueue-wake check in every cycle
+   * - G8
+     - Scan through gated branches.
+     - should fix
+     - ``scan_en`` drives every test enable, the synchronisers stay out of
+       the chains, func mode holds ``scan_en`` at 0.
+     - probed run, ``scan_shift_case``; ``make scan-shift``
+   * - G9
+     - The idle-power claim does not meet 15% by itself.
+     - should fix
+     - The plan marks its figures as estimates and names the threshold
+       swap as the remaining step.
+     - ``make idle-power-run`` on the final layouts
+   * - G10
+     - The idle stimulus is under-specified.
+     - note
+     - The plan gives the stimulus as the bench drives it.
+     - probed run, idle-window edge counts and ``branch_close_case``
+   * - G11
+     - ``pop`` passes logic after the allocator's input flop.
+     - note
+     - The admission logic sits ahead of the input flop; ``pop`` and
+       ``pop_drop`` are the flops.
+     - ``+test=pops``, ``dropped_pop_case``
+   * - G12
+     - The register-access latency is stated as one edge and as two.
+     - note
+     - Two edges, given once; a ring response stays in its ring cycle.
+     - probed run, ``report_crossings`` (5 to 6 edges, 4 in the twin)
+
 Bench runs
 ----------
 
