@@ -17,6 +17,7 @@ set min_annotation 0.0
 set out ""
 set leakage_limit 8.0
 set idle_limit 15.0
+set judge 1
 while {[llength $options]} {
   set options [lassign $options option value]
   switch -- $option {
@@ -34,6 +35,7 @@ while {[llength $options]} {
     -out {set out $value}
     -leakage_limit {set leakage_limit $value}
     -idle_limit {set idle_limit $value}
+    -judge {set judge $value}
     default {
       puts "FAIL: unknown option $option"
       exit 1
@@ -406,9 +408,11 @@ if {$macros} {
 # Hold leakage at SS to its share of full-load power.
 set share [expr {$power(full,ss) > 0 ? 100.0 * $leakage(ss) / $power(full,ss) : 100.0}]
 puts [format "LEAKAGE_SHARE %s ss %.2f" $level $share]
-if {$share > $leakage_limit} {
+if {$share > $leakage_limit && $judge} {
   puts [format "FAIL: %s leakage at SS is %.2f%% of full-load power, over %.1f%%" $level $share $leakage_limit]
   incr failures
+} elseif {$share > $leakage_limit} {
+  puts [format "NOTE: %s leakage at SS is %.2f%% of full-load power, over %.1f%%, judged on the block's sum" $level $share $leakage_limit]
 }
 
 # Idle against full load, at both corners. The idle activity is read over
@@ -425,9 +429,11 @@ if {$idle ne ""} {
     puts [format "POWER_IDLE %s %s %.4f" $level $corner $power(idle,$corner)]
     set ratio [expr {$power(full,$corner) > 0 ? 100.0 * $power(idle,$corner) / $power(full,$corner) : 100.0}]
     puts [format "IDLE_RATIO %s %s %.2f" $level $corner $ratio]
-    if {$ratio > $idle_limit} {
+    if {$ratio > $idle_limit && $judge} {
       puts [format "FAIL: %s idle power at %s is %.2f%% of full load, over %.1f%%" $level [string toupper $corner] $ratio $idle_limit]
       incr failures
+    } elseif {$ratio > $idle_limit} {
+      puts [format "NOTE: %s idle power at %s is %.2f%% of full load, over %.1f%%, judged on the block's sum" $level [string toupper $corner] $ratio $idle_limit]
     }
   }
 }
@@ -436,4 +442,4 @@ if {$failures} {
   puts "FAIL: $level power, $failures failures"
   exit 1
 }
-puts "PASS: $level power within its limits"
+puts [expr {$judge ? "PASS: $level power within its limits" : "PASS: $level power measured, its limits judged on the block's sum"}]

@@ -140,8 +140,10 @@ $(addprefix activity-check-,$(ACTIVITY_RUNS)): activity-check-%: $(ACTIVITY_DIR)
 
 # Measure every instance, and sum the block with its four slices. The
 # ratio is of total standard-cell power, leakage included, as the limit
-# is set on standard-cell power. A check that could not run leaves no
-# figures and fails the sum.
+# is set on standard-cell power. The limits hold for the block, so each
+# instance only reports its share, and the sum is judged: idle power at
+# most 15% of full load at SS and TT, leakage at most 8% at SS. A check
+# that could not run leaves no figures and fails the sum.
 idle_power_level    = $(firstword $(subst :, ,$(1)))
 idle_power_instance = $(or $(word 2,$(subst :, ,$(1))),$(1))
 idle_power_scope    = rxq_tb/dut$(if $(word 2,$(subst :, ,$(1))),/$(word 2,$(subst :, ,$(1))))
@@ -158,7 +160,7 @@ idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
 	    SCRIPTS_PNR=$(ACTIVITY_LAYOUTS)/$(SCRIPTS_PNR) \
 	    DATABASE_$(call idle_power_level,$(entry))=$(ACTIVITY_LAYOUTS)/$(ACTIVITY_DEF_$(call idle_power_level,$(entry))) \
 	    IDLE_POWER_ARGS="-spef $(ACTIVITY_LAYOUTS)/$(ACTIVITY_SPEF_$(call idle_power_level,$(entry))) \
-	      -period_ns $(BENCH_PERIOD) -min_annotation 100" \
+	      -period_ns $(BENCH_PERIOD) -min_annotation 100 -judge 0" \
 	    > $(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log 2>&1 || status=1; \
 	  grep -E '^(FAIL|PASS|LEAKAGE|POWER|IDLE_RATIO|LEAKAGE_SHARE)' $(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log;) \
 	set -o pipefail; awk -v limit=15 -v instances="$(foreach entry,$(IDLE_POWER_INSTANCES),$(call idle_power_instance,$(entry)))" ' \
@@ -175,6 +177,8 @@ idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
 	          value[names[i], "LEAKAGE", corner], value[names[i], "LEAKAGE_IDLE", corner]) } \
 	      ratio = row("overall", corner, sum["POWER"], sum["POWER_IDLE"], sum["LEAKAGE"], sum["LEAKAGE_IDLE"]); \
 	      printf "IDLE_RATIO overall %s %.2f\n", corner, ratio; \
+	      if (corner == "ss") { share = 100 * sum["LEAKAGE"] / sum["POWER"]; printf "LEAKAGE_SHARE overall ss %.2f\n", share; \
+	        if (share > 8) { printf "FAIL: leakage of the block at SS is %.2f%% of full load, over 8%%\n", share; failed = 1 } } \
 	      if (ratio > limit) { printf "FAIL: idle power of the block at %s is %.2f%% of full load, over %d%%\n", toupper(corner), ratio, limit; failed = 1 } } \
 	    exit failed } \
 	  function row(name, corner, full, idle, leak_full, leak_idle,   ratio) { ratio = 100 * idle / full; \
