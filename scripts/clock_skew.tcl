@@ -251,12 +251,23 @@ foreach slice $slices {
     if {$other eq ""} {
       continue
     }
-    set from [expr {[get_property $pin direction] eq "output" ? $pin : $other}]
+    # Count only the registers of the two partitions: the top's own
+    # registers that the same net reaches, such as the branch gates'
+    # enable flops, are held to the limit across the hierarchy instead.
+    if {[get_property $pin direction] eq "output"} {
+      set from $pin
+      set sender $slice_name/
+      set receiver $allocator/
+    } else {
+      set from $other
+      set sender $allocator/
+      set receiver $slice_name/
+    }
     set starts [get_fanin -to $from -startpoints_only -flat]
     set ends [get_fanout -from $from -endpoints_only -flat]
     set launch {}
     foreach start $starts {
-      if {[dict exists $arrival $start]} {
+      if {[dict exists $arrival $start] && [string first $sender [get_full_name $start]] == 0} {
         lappend launch $start
       }
     }
@@ -264,7 +275,7 @@ foreach slice $slices {
     foreach end $ends {
       set cell [get_cells -of_objects $end]
       foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-        if {[dict exists $arrival $clock_pin]} {
+        if {[dict exists $arrival $clock_pin] && [string first $receiver [get_full_name $clock_pin]] == 0} {
           lappend capture $clock_pin
         }
       }
