@@ -208,3 +208,43 @@ eco-rxq_alloc:
 	$(call eco_hold_find,rxq_alloc,SS)
 	$(call run_flow,rxq_alloc,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fix ECO_HOLD_STEP=fix)
 	$(call eco_finish,rxq_alloc)
+
+# Swap cells to a higher threshold flavour where the slow corner's setup
+# slack allows, after the ECOs above, on the database that they hand to the
+# finish stage. The open timer finds the flops that must keep their hold at
+# the fast corner, records each corner and mode before the swap, chooses
+# the swaps at the slow corner and checks every corner and mode after them.
+# The stage keeps its input: a database that the finish stage or an ECO
+# wrote after the stage's last run is taken as the new one, else the last
+# input is swapped again.
+ECO_VT_MODES ?= func shift
+
+define eco_vt_time
+	cd $(call results_of,$(1)) && FLOW_HOME=$(FLOW_HOME) ECO_VT_STEP=$(2) ECO_CORNER=$(3) ECO_MODE=$(4) \
+	  ECO_DEF=$(5).def ECO_SPEF=$(5).spef ECO_SDC=$(CURDIR)/constraints/$(1)_$(4).sdc \
+	  ECO_VT_VIEWS=eco_vt_views.tcl ECO_VT_FIGURES=eco_vt_figures.txt ECO_VT_KEEP=eco_vt_keep.txt \
+	  ECO_VT_LIST=eco_vt_swaps.txt $(ECO_VT_ARGS) \
+	  $(ECO_TIMER) $(FLOW_DIR)/common/eco_vt_find.tcl > $(call eco_log,$(1),eco_vt_$(2)_$(3)_$(4)) 2>&1 \
+	  || { tail -5 $(call eco_log,$(1),eco_vt_$(2)_$(3)_$(4)); exit 1; }
+	grep -E '^(eco vt:|FAIL)' $(call eco_log,$(1),eco_vt_$(2)_$(3)_$(4))
+endef
+
+define eco_vt_rules
+.PHONY: eco-vt-$(1)
+eco-vt-$(1):
+	cd $(call results_of,$(1)) && if [ ! -f eco_vt.stamp ] || [ 6_1_fill.odb -nt eco_vt.stamp ]; then cp 6_1_fill.odb eco_vt_input.odb; fi
+	rm -f $(addprefix $(call results_of,$(1))/,eco_vt_figures.txt eco_vt_ends_*.txt eco_vt_keep.txt eco_vt_swaps.txt eco_vt.odb)
+	$$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/eco_vt_swap.tcl RUN_LOG_NAME_STEM=eco_vt_export ECO_VT_STEP=export)
+	$(foreach mode,$(ECO_VT_MODES),$$(call eco_vt_time,$(1),hold,FF,$(mode),eco_vt_input)
+	)
+	$(foreach mode,$(filter-out func,$(ECO_VT_MODES)),$$(call eco_vt_time,$(1),figures,SS,$(mode),eco_vt_input)
+	)
+	$$(call eco_vt_time,$(1),select,SS,func,eco_vt_input)
+	$$(call run_flow,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/eco_vt_swap.tcl RUN_LOG_NAME_STEM=eco_vt_apply ECO_VT_STEP=apply)
+	$(foreach corner,SS FF,$(foreach mode,$(ECO_VT_MODES),$$(call eco_vt_time,$(1),check,$(corner),$(mode),eco_vt_output)
+	))
+	cd $(call results_of,$(1)) && cp eco_vt.odb 6_1_fill.odb && touch eco_vt.stamp
+	$$(call eco_finish,$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_vt_rules,$(level))))
