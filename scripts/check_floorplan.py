@@ -157,7 +157,7 @@ def check_level(level, layout, sizes, flow, faults, routed):
         target = UTILISATION[level]
         if not target - UTILISATION_BELOW <= utilisation <= target + UTILISATION_ABOVE:
             message = "utilisation %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilisation, target, UTILISATION_BELOW, UTILISATION_ABOVE)
-            reason = pending_reason("utilisation:%s" % level)
+            reason = pending_reason("utilisation_%s" % level)
             if reason:
                 print("OPEN %s: %s; pending: %s" % (level, message, reason))
                 OPEN_ITEMS.append(level)
