@@ -178,6 +178,12 @@ are both high at a rising edge. Once ``core_valid[c]`` is high it stays high,
 with ``core_data`` unchanged, until the transfer. A port whose core is not
 ready delays only that core; every other port and every queue keeps moving.
 
+While ``core_valid[c]`` stays low, ``core_data[c]`` holds its value, except in
+the first cycles of a core reset. The reset clears ``core_data`` on every
+port: from the seventh rising edge of ``clk`` after ``rst_n`` falls (the
+eighth if the pin changes within the setup window of the first) every bit is
+0, so after a reset port *c* shows 0 until it offers its first descriptor.
+
 Each port has a home buffer of 5 descriptors and a stolen buffer of 4. When
 both hold a descriptor the port offers them alternately, starting with the
 home buffer after reset. The order between home and stolen descriptors at one

@@ -218,6 +218,16 @@ slice. ``pop_error`` must then have the core's bit set, exactly 15 home
 descriptors must arrive after the queue is filled or the port released, and
 5 must stay queued until 5 more pops.
 
+Every run of the design's bench also judges ``core_data`` where nothing is
+offered, as the Dykhtau-RXQ interface gives it in section Delivery to a core.
+From the eighth sample after ``rst_n`` falls, the first after the seventh
+edge, every port must read 0 until the reset ends. Outside samples 2 to 7 of
+a core reset, a port's ``core_data`` must not change between two cycles in
+which its ``core_valid`` is low. The seventh edge is exact: a check from the
+sixth fails the ``idle``, ``reset_core`` and ``reset_both`` runs, because the
+lane's last descriptor reaches the port heads on the sixth edge, one edge
+ahead of the cleared lane.
+
 Failing runs
 ~~~~~~~~~~~~
 
@@ -258,6 +268,12 @@ Each check was seen to fail on a copy of the RTL with one line changed
    * - crossing time
      - ``request_seen`` registered once more before the bank enable
      - probed ``idle``
+   * - ``core_data`` held while not offered
+     - ``~head_valid`` ORed into the head gate enable of the port FIFO
+     - every run
+   * - ``core_data`` cleared by a core reset
+     - ``~rst_n`` left out of the branch gates' reset term
+     - ``idle`` and ``reset_core``
 
 .. code-block:: text
 
@@ -272,6 +288,8 @@ Each check was seen to fail on a copy of the RTL with one line changed
    ERROR at 6249.040 ns: gates: u_clock_root.g_slice[0].u_slice_gate open in cycle e+3 after the last home transfer of core 2 on edge e = 5567, expected closed from e+3
    ERROR at 521.360 ns: pops: core 1 on an empty queue got 2 home descriptors for 15 pops and 3 dropped ones, expected 15
    ERROR at 20723.868 ns: crossing: request at 12113.868 ns acknowledged after 7 clk edges, 4 with the branch gates held open, bank gate closed as it rose
+   ERROR at 414.960 ns: core 0: core_data changed from 0000000000000000 to 9d5f9e3779b1072d while core_valid was low
+   ERROR at 9072.560 ns: core 0: core_data 74a8d9dae0a3de18, not 0, 8 edges after rst_n fell
 
 The enqueue-wake change fails the ``full`` run before its boundary sweep,
 since any stall behind another slice's descriptor loses it. Leaving out the
@@ -315,6 +333,14 @@ Mutants
      - 29
      - 20
      - the round-robin compare of core 4
+   * - with the idle ``core_data`` check
+     - the same
+     - 29, 26 by the design's bench alone
+     - 20, 19 alone
+     - the round-robin compare of core 4, and with the design's bench alone
+       the port gate of core 2, ``u_alloc.wake`` and slice 1's steal-buffer
+       wake term, and in control logic the stolen head gate's reset term of
+       port 16
 
 The draw changed between the first two runs, because the branch gates added a
 module. Each run took about 9 minutes on 4 threads, and the twelve runs of
@@ -329,10 +355,18 @@ flattened design: the port gate and the queue-head control gate fail the
 hierarchy check, ``u_alloc.wake`` and the steal-buffer term fail the closing
 check, and the round-robin compare passes.
 
-At a release only the design's own bench counts, and it catches 25 of the 30
-(83.3%), below the bar of 85%, and 19 of the 20 in control logic. The gates that it cannot see change no output,
-and the command's equivalence proof, which would replace them, does not
-finish at the top's size.
+At a release only the design's own bench counts. Before the idle
+``core_data`` check it caught 25 of the 30 (83.3%), one below the bar of 26,
+and 19 of the 20 in control logic. The check catches the branch gates' reset
+term in the ``idle`` run, so the design's bench alone now catches 26 of the
+30 (86.7%) and 19 of the 20 (95%) on the same draw, and the run took 6.5
+minutes. The four gates that it still cannot see change no output, as the
+next section shows, and the command's equivalence proof, which would replace
+them, does not finish at the top's size. Each of the five was also run on
+the flattened copy beside the unmodified RTL, with every output compared in
+every cycle of the twelve runs from the first reset on. Only the branch
+gates' reset term differed, in one ``core_data`` sample of a core reset in
+the ``idle`` and ``reset_core`` runs.
 
 Survivors
 ~~~~~~~~~
@@ -356,6 +390,39 @@ lane register loads at every edge. Both registers share the slice's clock and
 reset to empty. Stuck at 0 the term would be equivalent. The drawn mutant
 inverts it, which keeps the slice's root gate open while the buffer is
 empty, and the closing check catches that.
+
+The other gate survivors hold a gate open, or drop a reset term, where no
+output can show it:
+
+- The port gate of core 2 (``rtl/rxq_port_buffer.sv``, line 42,
+  ``stolen_write`` stuck at 1 in its enable) is always open. The unmutated
+  enable is low only with no write, no valid head and no credit to return,
+  and then every register behind the gate already holds its next value:
+  ``core_valid``, ``offer_stolen`` and ``home_credit`` are 0, and
+  ``turn_stolen`` and the FIFO pointers and counts hold. The extra edges
+  load the same values.
+- ``u_alloc.wake`` stuck at 1 (``rtl/rxq_alloc.sv``, line 82) keeps the
+  allocator's root gate open. The unmutated enable is low only with no pop,
+  lane, busy slice, offer, pick or grant in flight, and then the registers on
+  the root clock (the pop counts, the lane control, the busy history and the
+  steal tracking) reload their present values, while the gates below keep
+  their own enables.
+- The head gate of port 16's stolen buffer without its reset term
+  (``rtl/rxq_port_fifo.sv``, line 105) keeps a stale head through a reset.
+  ``core_data`` shows the stolen head only while ``offer_stolen`` is set,
+  which needs a valid stolen head, and the first stolen write after the
+  reset finds the body empty and loads the head, so the stale word never
+  reaches the port. The same change in a home buffer leaves the stale word
+  on ``core_data`` after the reset, and the idle ``core_data`` check fails.
+
+Without ``~rst_n`` in the branch gates' reset term (``rtl/rxq_clock_root.sv``,
+line 42) the branches open one cycle late in a core reset, so an idle slice
+clears its lane register one edge later. Its last descriptor then reaches the
+port heads on the seventh edge and 0 follows on the eighth, which the idle
+``core_data`` check catches. Nothing else differs at the ports, because the
+reset lasts 64 cycles. Only a core reset that lasts a single cycle after its
+synchroniser would leave an idle slice out of reset, and the Dykhtau-RXQ
+interface gives 64 cycles as the minimum.
 
 Reference model
 ---------------
@@ -387,9 +454,11 @@ model, the first case fails:
 Not run
 -------
 
-The gate-level runs of sign-off and the activity runs for idle power were not
-repeated. The idle run now ends with a core reset after its idle window, the
-``pops`` run has the two remap cases and the dropped-pop cases, and the
+The gate-level runs of sign-off were repeated once the idle ``core_data``
+check was in, and every run passes on the synthesized and the final netlist,
+from three random starts and from all ones. The activity runs for idle power
+were not repeated. The idle run now ends with a core reset after its idle
+window, the ``pops`` run has the two remap cases and the dropped-pop cases, and the
 ``full`` run has the slice boundary sweep, so these runs are longer than the
 figures recorded with the final netlists. The phases that only the probes
 judge do not run in the design's bench, so its ``idle`` run is otherwise
