@@ -235,6 +235,8 @@ set skew_all [expr {1000.0 * ($high_all - $low_all)}]
 set skew_pair 0.0
 set pair_text ""
 set nets_seen 0
+set pair_channel [open $out/pairs.tsv w]
+puts $pair_channel "pin\tlaunch\tcapture\tcapture_minus_launch_ps"
 foreach slice $slices {
   set slice_name [get_full_name $slice]
   foreach pin [get_pins -of_objects $slice] {
@@ -286,7 +288,9 @@ foreach slice $slices {
     incr nets_seen
     foreach start $launch {
       foreach end $capture {
-        set skew [expr {1000.0 * abs([dict get $arrival $end] - [dict get $arrival $start])}]
+        set signed [expr {1000.0 * ([dict get $arrival $end] - [dict get $arrival $start])}]
+        puts $pair_channel "[get_full_name $pin]\t[get_full_name $start]\t[get_full_name $end]\t[format %.1f $signed]"
+        set skew [expr {abs($signed)}]
         if {$skew > $skew_pair} {
           set skew_pair $skew
           set pair_text "[get_full_name $start] -> [get_full_name $end] through [get_full_name $pin]"
@@ -295,6 +299,7 @@ foreach slice $slices {
     }
   }
 }
+close $pair_channel
 puts "allocator and slice registers: $nets_seen nets between them traced"
 if {$nets_seen == 0} {
   error "no register path found between $allocator and a slice"
