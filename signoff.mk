@@ -50,6 +50,15 @@ signoff-rxq_reduced:
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
 	$(SIGNOFF) run signoff/rxq_reduced.toml -j $(SIGNOFF_THREADS)
 
+# Run the project's own checks that read the top on the reduced outline.
+# The bench and the partitions' scan shift do not depend on the outline.
+SIGNOFF_OWN_REDUCED := check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift-rxq flat-timing clock-skew
+
+.PHONY: signoff-own-reduced
+signoff: signoff-own-reduced
+signoff-own-reduced:
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced CHECK_LEVELS=rxq $(SIGNOFF_OWN_REDUCED)
+
 # Hand-off of both outlines and both partitions to build/hand-off. Each
 # netlist and each SPEF is the one that the level's sign-off run judged, so
 # that run is made first where it is missing or of another layout. A run

@@ -1,6 +1,9 @@
 # Flat timing and clock skew across the levels
 
-HIERARCHY_OUT     := $(or $(BUILD),build)/hierarchy
+# The top's outline picks its layout and sign-off run. Every outline but
+# the base one writes to a folder of its own.
+TOP_OUTLINE       ?= base
+HIERARCHY_OUT     := $(or $(BUILD),build)/hierarchy$(if $(filter-out base,$(TOP_OUTLINE)),/$(TOP_OUTLINE))
 HIERARCHY_SIGNOFF := $(or $(BUILD),build)/signoff
 HIERARCHY_PNR     := $(or $(BUILD),build)/pnr
 HIERARCHY_CORNERS ?= SS FF
@@ -10,10 +13,12 @@ FLOW_HOME         ?= /opt/orfs/flow
 # Take a level's netlist and SPEF from its whole sign-off run when both
 # are there, else the router's final netlist and SPEF. The router writes
 # one SPEF, which then serves every corner.
-hierarchy_router   = $(HIERARCHY_PNR)/$(1)/results/asap7/$(1)/base
-hierarchy_signed   = $(and $(wildcard $(HIERARCHY_SIGNOFF)/$(1)/layout/final.v),$(wildcard $(HIERARCHY_SIGNOFF)/$(1)/parasitics/$(2).spef))
-hierarchy_netlist  = $(if $(call hierarchy_signed,$(1),$(2)),$(HIERARCHY_SIGNOFF)/$(1)/layout/final.v,$(call hierarchy_router,$(1))/6_final.v)
-hierarchy_spef     = $(if $(call hierarchy_signed,$(1),$(2)),$(HIERARCHY_SIGNOFF)/$(1)/parasitics/$(2).spef,$(call hierarchy_router,$(1))/6_final.spef)
+hierarchy_variant  = $(if $(filter rxq,$(1)),$(TOP_OUTLINE),base)
+hierarchy_run      = $(HIERARCHY_SIGNOFF)/$(1)$(if $(filter rxq,$(1)),$(if $(filter-out base,$(TOP_OUTLINE)),_$(TOP_OUTLINE)))
+hierarchy_router   = $(HIERARCHY_PNR)/$(1)/results/asap7/$(1)/$(call hierarchy_variant,$(1))
+hierarchy_signed   = $(and $(wildcard $(call hierarchy_run,$(1))/layout/final.v),$(wildcard $(call hierarchy_run,$(1))/parasitics/$(2).spef))
+hierarchy_netlist  = $(if $(call hierarchy_signed,$(1),$(2)),$(call hierarchy_run,$(1))/layout/final.v,$(call hierarchy_router,$(1))/6_final.v)
+hierarchy_spef     = $(if $(call hierarchy_signed,$(1),$(2)),$(call hierarchy_run,$(1))/parasitics/$(2).spef,$(call hierarchy_router,$(1))/6_final.spef)
 hierarchy_inputs   = -corner $(1) \
   -top_netlist $(call hierarchy_netlist,rxq,$(1)) -top_spef $(call hierarchy_spef,rxq,$(1)) \
   -slice_netlist $(call hierarchy_netlist,rxq_slice,$(1)) -slice_spef $(call hierarchy_spef,rxq_slice,$(1)) \

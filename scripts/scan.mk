@@ -1,10 +1,13 @@
 # Scan shift simulation
 
-SCAN_OUT          := $(or $(BUILD),build)/scanshift
+# The top is read in the outline that TOP_OUTLINE names, and every outline
+# but the base one writes to a folder of its own.
+TOP_OUTLINE       ?= base
+SCAN_TOP_VARIANT  ?= $(TOP_OUTLINE)
+SCAN_OUT          := $(or $(BUILD),build)/scanshift$(if $(filter-out base,$(SCAN_TOP_VARIANT)),/$(SCAN_TOP_VARIANT))
 SCAN_PNR          := $(or $(BUILD),build)/pnr
 SCAN_LEVELS       := rxq_slice rxq_alloc rxq
 SCAN_THREADS      ?= 4
-SCAN_TOP_VARIANT  ?= base
 FLOW_HOME         ?= /opt/orfs/flow
 
 scan_results_of = $(SCAN_PNR)/$(1)/results/asap7/$(1)/$(if $(filter rxq,$(1)),$(SCAN_TOP_VARIANT),base)

@@ -1,6 +1,9 @@
 # Project checks
 
-SCRIPTS_OUT    := $(or $(BUILD),build)/scripts
+# The top is read in the outline that TOP_OUTLINE names, and every outline
+# but the base one writes to a folder of its own.
+TOP_OUTLINE    ?= base
+SCRIPTS_OUT    := $(or $(BUILD),build)/scripts$(if $(filter-out base,$(TOP_OUTLINE)),/$(TOP_OUTLINE))
 SCRIPTS_PNR    := $(or $(BUILD),build)/pnr
 SCRIPTS_SYNTH  := $(or $(BUILD),build)/synth
 SCRIPTS_LEVELS := rxq_slice rxq_alloc rxq
@@ -10,7 +13,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 # Take the database named in DATABASE_<level>, else the newest DEF that the
 # layout flow wrote for the level, else its newest ODB, else the synthesized
 # netlist. A stage that failed is passed over.
-pnr_results_of = $(SCRIPTS_PNR)/$(1)/results/asap7/$(1)/base
+pnr_results_of = $(SCRIPTS_PNR)/$(1)/results/asap7/$(1)/$(if $(filter rxq,$(1)),$(TOP_OUTLINE),base)
 newest         = $(firstword $(shell ls -t $(1) 2>/dev/null | grep -v -- -failed))
 database_of    = $(or $(DATABASE_$(1)),$(call newest,$(call pnr_results_of,$(1))/*.def),$(call newest,$(call pnr_results_of,$(1))/*.odb),$(wildcard $(SCRIPTS_SYNTH)/$(1)/netlist.v))
 
@@ -148,6 +151,24 @@ idle_power_level    = $(firstword $(subst :, ,$(1)))
 idle_power_instance = $(or $(word 2,$(subst :, ,$(1))),$(1))
 idle_power_scope    = rxq_tb/dut$(if $(word 2,$(subst :, ,$(1))),/$(word 2,$(subst :, ,$(1))))
 
+# Another outline's top is simulated from its own final netlist, with its
+# activity and power under ACTIVITY_DIR/OUTLINE. The simulation's rules
+# take their folder when make reads them, so make starts again with it.
+IDLE_POWER_OUTLINE_DIR :=
+ifneq ($(TOP_OUTLINE),base)
+ifeq ($(origin ACTIVITY_NETLIST_rxq),file)
+ACTIVITY_NETLIST_rxq := $(call pnr_results_of,rxq)/6_final.v
+endif
+ifeq ($(origin ACTIVITY_DIR),file)
+IDLE_POWER_OUTLINE_DIR := $(ACTIVITY_DIR)/$(TOP_OUTLINE)
+endif
+endif
+
+ifneq ($(IDLE_POWER_OUTLINE_DIR),)
+idle-power-run:
+	@echo "idle power of the $(TOP_OUTLINE) outline in $(IDLE_POWER_OUTLINE_DIR)"
+	@$(MAKE) --no-print-directory idle-power-run ACTIVITY_DIR=$(IDLE_POWER_OUTLINE_DIR)
+else
 idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
 	@mkdir -p $(IDLE_POWER_OUT)
 	@status=0; \
@@ -187,6 +208,7 @@ idle-power-run: activity-layouts $(addprefix activity-check-,$(ACTIVITY_RUNS))
 	  $(foreach entry,$(IDLE_POWER_INSTANCES),$(IDLE_POWER_OUT)/$(call idle_power_instance,$(entry)).log) \
 	  | tee $(IDLE_POWER_OUT)/idle_power_overall.log || status=1; \
 	exit $$status
+endif
 
 # Run each check on its bad input in tests/cases. A case passes only when
 # the check fails with the message that the input provokes.
