@@ -28,3 +28,11 @@ source [file join $constraints rxq_crossings.sdc]
 # repair as well. The sign-off modes hold it by case analysis.
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+# Give the inputs that end at the top's own registers, ingress and the scan
+# inputs of the top's chains, 20 ps more hold in the layout flow. Flat
+# timing takes the clock's mean arrival over the partitions' registers too,
+# which lands 10 to 15 ps at FF ahead of the reference that the top's own
+# timing picks from its registers, and these inputs reach their first flop
+# through little more than hold pads.
+set_input_delay {*}$core_edge -min -20 [get_ports {rx_valid rx_data[*] scan_in[36] scan_in[37] scan_in[38]}]

@@ -5,9 +5,9 @@
 # allocator's, against the 30 ps that the partition budgets allow between
 # the two. Delay each slice's pin with buffers toward its aim, which is
 # set by the middle of the allocator's registers: the pin's arrival plus
-# the mean of the view's min_clock_tree_path and max_clock_tree_path. The
-# allocator keeps its place in the tree, since the core port budgets count
-# from the top's registers.
+# the mean of the view's min_clock_tree_path and max_clock_tree_path. Then
+# size the slices' branch gates and the buffer that drives the allocator's
+# pin for the last few picoseconds.
 set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/rxq/clock_views.tcl
@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
     lappend slices [$inst getName]
   }
 }
+
 foreach inst [lsort $slices] {
   set pin $inst/clk
   set iterm [[$block findInst $inst] findITerm clk]
@@ -85,5 +86,10 @@ foreach inst [lsort $slices] {
   }
   utl::info FLW 975 "$inst registers from [format %.1f $start] to [format %.1f $middle] ps with $buffers delay buffers, [format %+.1f [expr {$middle - [slice_aim $inst $allocator]}]] ps from the aim"
 }
+
+# Size the branch gates and the allocator's driver, timed on the global
+# route.
+set ::clock_wires global
+set allocator [balance_partitions [lsort $slices]]
 
 source $::env(FLOW_DIR)/common/clock_repair.tcl

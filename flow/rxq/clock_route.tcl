@@ -83,3 +83,39 @@ for {set round 1} {$round <= 2} {incr round} {
   utl::info FLW 982 "round $round: delay buffers at [join $short {, }], $nets nets routed again"
   detailed_route {*}$::all_args
 }
+
+# Size the branch gates and the allocator's driver again against the routed
+# wires, which put the slices up to 7 ps from where the global route had
+# them, then legalise the cells that changed and route their nets again.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set places {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set ::clock_wires extracted
+global_route -start_incremental
+balance_partitions $slices
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+global_route -end_incremental
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 983 "clock branches sized on the routed wires, [llength $touched] nets routed again"
+detailed_route {*}$::all_args

@@ -66,12 +66,14 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
   dict set ::partition_views $cell $text
 }
 
-# Flat timing across the levels finds a slice's registers about 5 ps
-# earlier behind its pin than the mean latency of its view says, and the
-# allocator's where its view has them, so the slices are aimed that much
-# after the allocator. It also reads each delay buffer at a slice's pin
-# about 6 ps slower than the layout's timer does.
-set ::slice_allowance 5.0
+# Aim each slice's registers 8 ps ahead of the allocator's. The registers
+# that talk across the joint are not the middle of the slice's tree, which
+# is 43 ps wide at SS: its occupancy outputs sit near the late end. With the
+# middles level the widest pair in flat timing was 33.7 ps, and the pairs
+# are narrowest with a slice's middle 6 to 10 ps ahead. Flat timing also
+# reads each delay buffer at a slice's pin about 6 ps slower than the
+# layout's timer does.
+set ::slice_allowance -8.0
 set ::delay_buffer_allowance 6.0
 
 # Aim for a slice's registers, from the allocator's.
@@ -90,4 +92,97 @@ proc register_middle {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   set pin $name/clk
   return [expr {[slow_arrival $pin] + [view_latency [dict get $::partition_views [$master getName]] [pin_slew $pin]]}]
+}
+
+# Sizes for the slices' branch gates and for the allocator's driver, all in
+# LVT as the tree.
+set ::gate_cells [lmap name {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+set ::driver_cells [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {[ord::get_db] findMaster ${name}_ASAP7_75t_L}]
+
+# Swap a cell of a partition's clock branch and time the change: from a
+# global route on a placed layout, against the extracted wires on a routed
+# one.
+proc swap_clock_cell {inst master} {
+  if {$::clock_wires eq "global"} {
+    global_route -start_incremental
+    $inst swapMaster $master
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    $inst swapMaster $master
+  }
+}
+
+# The cell that drives a partition's clock pin alone, if it is of the kind
+# given.
+proc pin_driver {name pattern} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  if {[llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $pattern [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Size the branch gate at a slice's pin to land nearest the aim.
+proc size_branch_gate {slice allocator} {
+  set gate [pin_driver $slice ICG*]
+  if {$gate eq ""} {
+    return [register_middle $slice]
+  }
+  $gate setDoNotTouch 0
+  set target [slice_aim $slice $allocator]
+  set best ""
+  foreach master $::gate_cells {
+    swap_clock_cell $gate $master
+    set value [register_middle $slice]
+    if {$best eq "" || abs($value - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $master $value]
+    }
+  }
+  swap_clock_cell $gate [lindex $best 0]
+  $gate setDoNotTouch 1
+  return [register_middle $slice]
+}
+
+# Size the slices' branch gates, which reach only a few picoseconds, for
+# each size of the buffer that drives the allocator's pin, since the tree
+# leaves the slices up to 10 ps apart, and keep the driver whose gates
+# leave the worst slice nearest its aim. Return the allocator's registers.
+proc balance_partitions {slices} {
+  set driver [pin_driver u_alloc BUF*]
+  set masters [expr {$driver eq "" ? {{}} : $::driver_cells}]
+  set best ""
+  foreach master $masters {
+    if {$driver ne ""} {
+      $driver setDoNotTouch 0
+      swap_clock_cell $driver $master
+    }
+    set allocator [register_middle u_alloc]
+    set worst 0.0
+    foreach slice $slices {
+      set worst [expr {max($worst, abs([size_branch_gate $slice $allocator] - [slice_aim $slice $allocator]))}]
+    }
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $master $worst]
+    }
+  }
+  if {$driver ne ""} {
+    swap_clock_cell $driver [lindex $best 0]
+    $driver setDoNotTouch 1
+    utl::info FLW 980 "allocator's pin driven by [[$driver getMaster] getName]"
+  }
+  set allocator [register_middle u_alloc]
+  utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps"
+  foreach slice $slices {
+    set middle [size_branch_gate $slice $allocator]
+    set gate [pin_driver $slice *]
+    set name [expr {$gate eq "" ? "a buffer" : [[$gate getMaster] getName]}]
+    utl::info FLW 975 "$slice registers at [format %.1f $middle] ps, [format %+.1f [expr {$middle - [slice_aim $slice $allocator]}]] ps from the aim, driven by $name"
+  }
+  return $allocator
 }
