@@ -7,19 +7,19 @@ rxq,bench_pop_latency_max,5
 rxq,bench_steady_end_ns,9664
 rxq,bench_steady_start_ns,704
 rxq,bench_steal_latency_max,9
-rxq,cell_area_um2,2190.11
+rxq,cell_area_um2,2219.7
 rxq,core_area_um2,85812.3
 rxq,die_area_um2,91555.9
 rxq,excepted_endpoints,340
 rxq,exceptions,10
-rxq,hold_slack_ns,0.007822
+rxq,hold_slack_ns,0.008016
 rxq,max_delays_ns,11.119
 rxq,period_ns,1.119
-rxq,power_mw,92.7317
-rxq,setup_slack_ns,0.018542
+rxq,power_mw,92.7405
+rxq,setup_slack_ns,0.034677
 rxq,synth_cells,8635
 rxq,timed_endpoints,16134
-rxq,wire_length_um,137485
+rxq,wire_length_um,138002
 rxq_alloc,bench_cycles,11151
 rxq_alloc,bench_idle_end_ns,4848
 rxq_alloc,bench_idle_start_ns,368
