@@ -1,0 +1,144 @@
+Skew between allocator and slices, and flat hold at FF
+=====================================================
+
+At the outline at RTL freeze the top's layout of commit f0afbac missed two
+of the project's own targets. The skew between allocator and slice
+registers was 33.7 ps at SS against the 30 ps that the partition budgets
+allow, and flat timing at FF missed hold by 3.3 ps on ``scan_in[37]``.
+Both were closed in the top's layout flow, without a change to a
+partition. Figures come from ``make clock-skew`` and ``make flat-timing``
+on each layout, with the top's netlist and SPEF extracted by
+``signoff run signoff/rxq.toml --only parasitics`` and the partitions'
+from their whole sign-off runs.
+
+Cause of the skew
+-----------------
+
+The skew check now writes every register pair across the joint with its
+signed skew (``pairs.tsv``). On the old layout the widest pairs were
+slice 3's occupancy registers launching into the allocator's ranking
+banks, 33.7 ps apart. The flow aimed the middle of each slice's registers
+5 ps after the middle of the allocator's, but the registers that talk
+across the joint are not the middle of the slice's tree. Its tree is
+43 ps wide at SS and the occupancy outputs sit near its late end, so with
+the middles level the slices were about 8 ps too late. The pairs are
+narrowest with a slice's middle 6 to 10 ps ahead of the allocator's.
+
+A second cause showed once the aim moved. A delay buffer at a slice's pin
+gives 10 ps or more, so the balance could only land each slice within
+about 10 ps, and the routed wires then put the slices up to 7 ps from
+where the global route had them.
+
+Cause of the flat hold miss
+---------------------------
+
+A port budget counts from the mean clock arrival of the level's
+registers. The top's own timing sees the partitions as macros and takes
+the mean over its own registers, while flat timing takes it over every
+register of the block, so in flat timing the reference lands 10 to 15 ps
+ahead at FF. The inputs that end at the top's registers with little more
+than hold pads between (the top chains' ``scan_in[36]`` to ``scan_in[38]``,
+and ingress) lost that much hold.
+
+Fix
+---
+
+* The slices are aimed 8 ps ahead of the allocator
+  (``flow/rxq/clock_views.tcl``).
+* The last picoseconds come from sizing each slice's branch gate (LVT
+  ``ICGx1`` to ``ICGx5``) and the buffer that drives the allocator's pin
+  alone (LVT ``BUFx2`` to ``BUFx12f``) together, keeping the size whose
+  gates leave the worst slice nearest its aim. This runs after the tree on
+  the global route, and again on the routed wires, where the changed cells
+  are legalised and their nets routed again (``flow/rxq/clock_route.tcl``,
+  15 nets on the base outline).
+* The layout flow gives ``rx_valid``, ``rx_data`` and ``scan_in[36]`` to
+  ``scan_in[38]`` 20 ps more hold (``constraints/rxq.sdc``). Sign-off's
+  constraints are unchanged.
+
+Attempts
+--------
+
+.. list-table:: Base outline, own checks and the top's sign-off slack
+   :header-rows: 1
+   :widths: 34 14 14 18 20
+
+   * - Layout
+     - skew SS / FF (ps)
+     - across levels SS (ps)
+     - flat hold FF (ps)
+     - top sign-off setup / hold (ps)
+   * - f0afbac, middles level
+     - 33.7 / 28.8
+     - 66.5
+     - -3.3 (``scan_in[37]``)
+     - +18.5 / +7.8
+   * - aim 9 ps ahead, no sizing
+     - 30.2 / 20.3
+     - 72.7
+     - +1.2
+     -
+   * - with gate and driver sizing on the global route
+     - 28.3 / 25.1
+     - 73.0
+     - -3.4 (``rx_data[35]``)
+     -
+   * - with ingress hold in the flow
+     - 38.2 / 16.7
+     - 74.1
+     - +4.2
+     -
+   * - with sizing again on the routed wires (commit 3be52e2)
+     - **28.6 / 18.4**
+     - 75.5
+     - **+5.2**
+     - +34.7 / +8.0
+
+The third row shows the second cause. The ingress hold moved the
+placement, the slices came out of the tree up to 10 ps apart, and after
+routing two of them were 7 ps off the global route's figure. Sizing on
+the routed wires brought every slice within 2 ps of its aim. On the final
+base layout flat timing gives +68.2 / +24.3 ps at SS and +312.2 / +5.2 ps
+at FF.
+
+Reduced outline
+---------------
+
+The same flow on the reduced outline (commit 3be52e2) lands every slice
+within 6 ps of its aim in the layout's timer, but flat timing finds the
+slices 15 to 27 ps ahead of the allocator, and the skew between them is
+38.5 ps at SS (22.6 ps at FF passes). The aim rests on the layout's timer
+reading the slices against the allocator as flat timing does, and three
+errors of its own model came out when the two were set side by side at
+the partitions' clock pins:
+
+.. list-table:: Layout timer against flat timing, base outline at SS (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Error
+     - allocator
+     - slices
+     - source
+   * - register middle behind the pin, view mean over flat mean
+     - +2.0
+     - +12 to +14
+     - the views' arcs span the earliest and latest register, not their mean
+   * - pin arrival, flow's extraction over sign-off's
+     - +1.6
+     - -3.1 to -7.5
+     - extraction of the top
+   * - pin arrival, same SPEF, layout timer over flat timing
+     - +5.7
+     - +0.6 to +2.0
+     - the view's pin load against the real clock net, on the allocator's
+       40 um wire
+
+On the base outline these errors cancel to within about 2 ps between the
+allocator and the slices, which the 8 ps aim was set on. On the reduced
+outline the allocator's driver stands at its pin, so the third error
+should be small there (this was not measured), and flat timing finds the
+slices about 11 ps earlier against the allocator than the layout's timer
+says. The miss is open for the reduced outline (signoff/pending).
+Not tried: a balance that times the routed top with sign-off's own
+extraction, or flat timing, in the loop.
