@@ -52,26 +52,36 @@ the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of pin ``clk``
 (and of ``ring_clk``), indexed by the slew at the pin. Both include the 5%
 on-chip variation, early on the first and late on the second.
 
-.. list-table:: Insertion delay at a sharp edge on the pin, first floorplan
+.. list-table:: Insertion delay at a sharp edge on the pin, final layouts
    :header-rows: 1
    :widths: 22 26 26 26
 
-   * - Clock
+   * - Clock, outline
      - slow
      - typical
      - fast
-   * - ``clk``
-     - 442 to 518 ps
-     - 331 to 388 ps
-     - 269 to 314 ps
-   * - ``ring_clk``
-     - 113 to 124 ps
-     - 85 to 94 ps
-     - 69 to 76 ps
+   * - ``clk``, base
+     - 279 to 366 ps
+     - 202 to 276 ps
+     - 158 to 226 ps
+   * - ``clk``, reduced
+     - 320 to 408 ps
+     - 234 to 305 ps
+     - 185 to 246 ps
+   * - ``ring_clk``, base
+     - 85 to 100 ps
+     - 67 to 77 ps
+     - 56 to 64 ps
+   * - ``ring_clk``, reduced
+     - 77 to 88 ps
+     - 60 to 69 ps
+     - 50 to 58 ps
 
-These figures were read from the models of the first floorplan (328.32 x
-239.49 um). The delivered models of each outline give its own, and you
-should take them from there.
+These figures were read from the top's timing models of the layouts of
+commit 3be52e2 (``make views-rxq``). The two outlines place the top's own
+cells again, so their trees differ, and the reduced outline's ``clk`` tree
+is about 40 ps longer. Take the figures from the delivered models of the
+outline that you integrate.
 
 Balance your tree by taking the block's ``clk`` pin as a sink whose
 insertion delay is the mean of the two arcs at your slew, as the block's own

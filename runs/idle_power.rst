@@ -97,3 +97,37 @@ gates, the allocator's input flops and the ring node.
 The threshold-voltage swap ECO by slack, which the plan names as the next
 step for leakage, was not applied to these layouts: the limit holds without
 it, with leakage at 4.74% of full load against the plan's 8%.
+
+Final layouts
+-------------
+
+The top was built again for the clock balance of runs/skew_closure.rst
+(commit 3be52e2), which moved the slices' branch gates and the
+allocator's pin driver and gave ingress more hold in the flow. The
+partitions did not change. ``make idle-power-run`` on the new layouts
+gives:
+
+.. list-table:: Idle power against full load, block sum
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Outline
+     - idle at SS
+     - idle at TT
+     - leakage at SS
+   * - base, commit f0afbac
+     - 10.65%
+     - 6.24%
+     - 4.74%
+   * - base, commit 3be52e2
+     - 10.92%
+     - 6.41%
+     - 4.87%
+   * - reduced, commit 3be52e2
+     - 10.94%
+     - 6.48%
+     - 4.81%
+
+The top's own cells idle at 25.5% of their full-load power at SS on the
+base outline (24.0% before), and the partitions read the same as before.
+Which of the top's changes moved its share was not analysed.

@@ -67,3 +67,9 @@ alloc-16,rxq_alloc,6_final,signoff,0.027,0.000,-0.013,,0,,,route_alloc.rst
 alloc-16-eco,rxq_alloc,6_final_eco,signoff,0.010,0.000,0.004,,0,,,route_alloc.rst
 slice-13,rxq_slice,6_final_eco,signoff,0.104,0.000,0.010,,0,3733.9,,route_slice.rst
 top-17,rxq,6_final,signoff,-0.005,-0.005,0.005,,,,,route_top.rst
+slice-frozen,rxq_slice,6_final_eco,signoff,0.083,0.000,0.007,,0,3276.5,49.0,route_frozen.rst
+alloc-frozen,rxq_alloc,6_final_eco,signoff,0.034,0.000,0.005,,0,11419.0,45.6,route_frozen.rst
+top-frozen,rxq,6_final,signoff,0.019,0.000,0.008,,0,2190.1,,route_frozen.rst
+top-reduced-frozen,rxq,6_final,signoff,0.007,0.000,0.008,,0,2215.1,,reduced_outline.rst
+top-balance,rxq,6_final,signoff,0.035,0.000,0.008,,0,2219.7,,skew_closure.rst
+top-reduced-balance,rxq,6_final,signoff,0.034,0.000,0.008,,0,2262.4,,skew_closure.rst
