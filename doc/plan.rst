@@ -344,30 +344,45 @@ bank gate included, against the clock pins of the five partitions, allowing
 for each partition's insertion delay from its timing model. Skew between any
 two ``clk`` registers, across all levels, is held to 100 ps, and to 30 ps
 between registers of the allocator and of a slice that talk to each other.
-One insertion delay per partition balances the tree only roughly, so three
-steps of the flow then set each slice's branch against the allocator's,
-which is left as the tree builder made it because the core port budgets
-count from the top's registers:
+One insertion delay per partition balances the tree only roughly, so the
+flow then sets each slice's branch against the allocator's. The registers
+that talk across the joint are not the middle of a slice's tree, which is
+43 ps wide at SS: the occupancy outputs sit near its late end. The pairs
+across the joint are narrowest with the middle of a slice's registers
+about 8 ps ahead of the middle of the allocator's, and that is the aim.
 
-1. ``clock_balance.tcl`` puts delay buffers in the south channel between
-   each slice's gate and its clock pin, timed on a global route, until the
-   middle of the slice's registers (midway between early and late arrival)
-   is nearest the middle of the allocator's without passing it.
-2. ``clock_route.tcl`` times the routed wires and adds one more buffer where
-   a slice still falls more than 20 ps short.
-3. ``clock_trim.tcl`` swaps the threshold voltage of the buffers that clock
-   slices alone, which changes no wire, to bring every slice nearest its
-   aim.
+1. ``clock_balance.tcl``, after the tree, timed on a global route, puts
+   delay buffers between a slice's gate and its clock pin where the slice
+   falls far short of the aim. A buffer gives 10 ps or more, so the last
+   picoseconds come from sizing each slice's branch gate and the buffer
+   that drives the allocator's pin alone, in LVT, together: for each size
+   of the allocator's driver the gates are sized nearest their aims, and
+   the driver size that leaves the worst slice nearest is kept.
+2. ``clock_route.tcl`` times the routed wires, adds one more buffer where a
+   slice still falls more than 20 ps short, and sizes the gates and the
+   allocator's driver again on the extracted wires, since the routed wires
+   put the slices up to 7 ps from the global route's figure. The changed
+   cells are legalised and their nets routed again.
+3. ``clock_trim.tcl`` swaps the threshold voltage of any delay buffers that
+   clock slices alone, which changes no wire, to bring every slice nearest
+   its aim. On the final layouts there are none, and the tree is LVT.
 
-A slice's branch carries its gate's delay where the allocator's branch has
-none, so the trunk must reach the slice gates early enough for the delay
-buffers to make up the difference. All three steps aim at the slow corner.
-Nothing is tuned at FF, where the gate and the delay buffers of a slice's
-branch and the trunk buffers of the allocator's do not scale alike, so the
-skew at FF is what the balance at SS leaves. ``make clock-skew`` measures
-both bounds at SS and at FF on the routed layouts, and sign-off's hold
-check at FF and ``make flat-timing`` at FF judge the paths between the
-allocator and the slices that this skew reaches.
+All three steps aim at the slow corner. Nothing is tuned at FF, where the
+gate and the delay buffers of a slice's branch and the trunk buffers of the
+allocator's do not scale alike, so the skew at FF is what the balance at
+SS leaves. ``make clock-skew`` measures both bounds at SS and at FF on the
+routed layouts and writes every register pair across the joint, and
+sign-off's hold check at FF and ``make flat-timing`` at FF judge the paths
+between the allocator and the slices that this skew reaches.
+
+The aim rests on the layout's timer, which reads the partitions' clock pins
+with three errors against flat timing: the views' mean latency lies 12 to
+14 ps above the mean of a slice's registers, the flow's extraction of the
+top differs from sign-off's, and the allocator's view loads a long clock
+wire differently from its real clock net. On the base outline these cancel
+to about 2 ps and the skew between allocator and slices is 28.6 ps at SS.
+On the reduced outline, where the allocator's driver stands at its pin,
+they do not, and the skew there is 38.5 ps at SS (runs/skew_closure.rst).
 
 No step of the flow moves the bank branch. Its registers are the top's own
 and are balanced by the tree builder with the top's other registers, the
@@ -393,7 +408,7 @@ Branch gate enables
 
 The flow places no part of ``u_clock_root`` by hand. In placement each slice
 gate lands in the south channel just below the slice's clock pin, ahead of
-its delay buffers, and the bank gate in the east column, where the tree
+any delay buffers, and the bank gate in the east column, where the tree
 enters it. The placer is free to put each gate's OR and flops anywhere
 between the gate and the sources of its terms, within the budgets below. A gate at the ``clk`` pin would stop a few more trunk
 buffers, but it sees its edge 28 ps after the pin, which would leave about
