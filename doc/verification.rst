@@ -368,6 +368,10 @@ every cycle of the twelve runs from the first reset on. Only the branch
 gates' reset term differed, in one ``core_data`` sample of a core reset in
 the ``idle`` and ``reset_core`` runs.
 
+The base outline's release run (runs/release.rst) counted 26 of 30 and 20
+of 20 in control logic: on that run the command proved one control mutant
+equivalent and drew another in its place, which the bench caught.
+
 Survivors
 ~~~~~~~~~
 
