@@ -101,3 +101,15 @@ differently in each outline, and the top's chains had been stitched by
 location twice. The top now keeps its synthesised logic in both outlines,
 and the reduced variant takes each chain's order from the base run
 (``scan_order.txt``), so only buffers and sizes differ.
+
+Final layouts
+-------------
+
+Both tops were built again for the clock balance of runs/skew_closure.rst
+(commit 3be52e2). The partition files kept the checksums above. The
+reduced outline's release run on that layout (runs/release/rxq_reduced.txt)
+gave SIGNOFF PASS with 31 checks: setup +34.4 ps, hold +7.9 ps, IR drop
+0.73%, and no change to the frozen ports, logic or pin order. ``make
+hand-off`` compared the two outlines' pin files again with the same
+result as above. The skew between allocator and slice registers on this
+outline is 38.5 ps at SS, against the plan's 30 ps, and stays open.
