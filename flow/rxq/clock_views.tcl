@@ -66,14 +66,15 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
   dict set ::partition_views $cell $text
 }
 
-# Aim each slice's registers 8 ps ahead of the allocator's. The registers
-# that talk across the joint are not the middle of the slice's tree, which
-# is 43 ps wide at SS: its occupancy outputs sit near the late end. With the
-# middles level the widest pair in flat timing was 33.7 ps, and the pairs
-# are narrowest with a slice's middle 6 to 10 ps ahead. Flat timing also
-# reads each delay buffer at a slice's pin about 6 ps slower than the
-# layout's timer does.
-set ::slice_allowance -8.0
+# Aim each slice's registers against the allocator's, by the outline
+# (SLICE_CLOCK_AIM). The registers that talk across the joint are not the
+# middle of the slice's tree, which is 43 ps wide at SS: its occupancy
+# outputs sit near the late end. On the base outline, with the middles
+# level, the widest pair in flat timing was 33.7 ps, and the pairs are
+# narrowest with a slice's middle 6 to 10 ps ahead. Flat timing also reads
+# each delay buffer at a slice's pin about 6 ps slower than the layout's
+# timer does.
+set ::slice_allowance $::env(SLICE_CLOCK_AIM)
 set ::delay_buffer_allowance 6.0
 
 # Aim for a slice's registers, from the allocator's.
@@ -128,16 +129,22 @@ proc pin_driver {name pattern} {
   return ""
 }
 
-# Size the branch gate at a slice's pin to land nearest the aim.
+# Size the cell that drives a slice's pin alone, its branch gate or a delay
+# buffer, all in LVT, to land nearest the aim.
 proc size_branch_gate {slice allocator} {
   set gate [pin_driver $slice ICG*]
+  set cells $::gate_cells
+  if {$gate eq ""} {
+    set gate [pin_driver $slice BUF*]
+    set cells $::driver_cells
+  }
   if {$gate eq ""} {
     return [register_middle $slice]
   }
   $gate setDoNotTouch 0
   set target [slice_aim $slice $allocator]
   set best ""
-  foreach master $::gate_cells {
+  foreach master $cells {
     swap_clock_cell $gate $master
     set value [register_middle $slice]
     if {$best eq "" || abs($value - $target) < abs([lindex $best 1] - $target)} {

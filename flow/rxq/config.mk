@@ -70,6 +70,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(SDC_FILE)
 export PARTITION_SLOW_VIEWS   = $(SLOW_VIEWS)
 export POST_CTS_TCL           = $(FLOW_DIR)/rxq/clock_balance.tcl
+# Aim of each slice's registers against the allocator's, in the layout's
+# timer (ps, negative is earlier). The layout's timer reads the partitions'
+# clock pins with errors of its own (the views' register mean, the top's
+# extraction, the allocator's pin load), so the aim is set where flat
+# timing of the routed block finds the pairs across the joint narrowest.
+# On the base outline that is 8 ps ahead. On the reduced outline the
+# allocator's driver stands at its pin, the errors no longer cancel, and
+# flat timing of its first layout found the slices 8 to 16 ps too early
+# against the allocator, so its aim is 11 ps later (runs/skew_closure.rst).
+ifeq ($(TOP_OUTLINE),reduced)
+export SLICE_CLOCK_AIM        = 3.0
+else
+export SLICE_CLOCK_AIM        = -8.0
+endif
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 
@@ -79,9 +93,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rxq/clock_route.tcl
 
 # final report and GDS, merged with the partitions' own
-# The slices' clock delays are trimmed on the routed layout first.
+# The slices' clock arrivals are reported on the routed layout first.
 export SKIP_REPORT_METRICS   = 1
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/rxq/clock_trim.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/rxq/clock_final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_figures.tcl
 export ADDITIONAL_GDS        = $(call PARTITION_RESULTS,rxq_slice)/6_final.gds \
                                $(call PARTITION_RESULTS,rxq_alloc)/6_final.gds
