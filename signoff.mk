@@ -2,29 +2,91 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
+# make signoff holds every configuration to the release bars, where nothing
+# may be open and the mutants count the design's own bench alone.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOGS ?= $(or $(BUILD),build)/signoff-logs
 
-.PHONY: signoff signoff-rxq_slice signoff-rxq_alloc signoff-rxq signoff-own
+.PHONY: signoff signoff-rxq_slice signoff-rxq_alloc signoff-rxq signoff-own \
+  signoff-ready-rxq_slice signoff-ready-rxq_alloc signoff-run-rxq_slice signoff-run-rxq_alloc \
+  signoff-run-rxq signoff-run-rxq_reduced signoff-tops signoff-own-layouts signoff-own-hierarchy
 
-# Run the partitions first, because the top's levels check reads their verdicts
-signoff: signoff-rxq_slice signoff-rxq_alloc signoff-rxq signoff-own
+# One level from its netlist to the views that the top reads. The slice's
+# clock-slew ECO and the allocator's hold ECO run on the routed layout
+# before its views.
+signoff-ready-rxq_slice signoff-ready-rxq_alloc: signoff-ready-%: gds-%
+	$(MAKE) --no-print-directory eco-$*
+	$(MAKE) --no-print-directory views-$*
 
-# The slice's clock-slew ECO runs on its routed layout before its views
-signoff-rxq_slice: gds-rxq_slice
-	$(MAKE) --no-print-directory eco-rxq_slice
-	$(MAKE) --no-print-directory views-rxq_slice
-	$(SIGNOFF) run signoff/rxq_slice.toml -j $(SIGNOFF_THREADS)
+signoff-run-rxq_slice signoff-run-rxq_alloc signoff-run-rxq signoff-run-rxq_reduced: signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# The allocator's hold ECO likewise runs before its views
-signoff-rxq_alloc: gds-rxq_alloc
-	$(MAKE) --no-print-directory eco-rxq_alloc
-	$(MAKE) --no-print-directory views-rxq_alloc
-	$(SIGNOFF) run signoff/rxq_alloc.toml -j $(SIGNOFF_THREADS)
+signoff-rxq_slice signoff-rxq_alloc: signoff-%: signoff-ready-%
+	$(MAKE) --no-print-directory signoff-run-$*
 
 signoff-rxq: gds-rxq
-	$(SIGNOFF) run signoff/rxq.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory signoff-run-rxq
 
-# Run the project's own checks of what the command does not measure
-signoff-own: bench-sim check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift flat-timing clock-skew
+# The reduced outline is signed off from its own variant of the top's flow,
+# after the base outline, whose final layout is its frozen start.
+.PHONY: signoff-rxq_reduced
+signoff-rxq_reduced:
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
+	$(MAKE) --no-print-directory signoff-run-rxq_reduced
+
+# Both top layouts, the base first, since the reduced outline starts from it
+signoff-tops:
+	$(MAKE) --no-print-directory gds-rxq
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
+
+# The project's own checks of what the command does not measure. Flat timing
+# and the skew read the sign-off runs' netlists and parasitics, the others
+# the router's final layouts.
+SIGNOFF_OWN_LAYOUTS   := bench-sim check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift
+SIGNOFF_OWN_HIERARCHY := flat-timing clock-skew
+signoff-own: $(SIGNOFF_OWN_LAYOUTS) $(SIGNOFF_OWN_HIERARCHY)
+
+# The same on the reduced outline. The bench and the partitions' scan shift
+# do not depend on the outline.
+SIGNOFF_OWN_REDUCED := check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift-rxq
+.PHONY: signoff-own-reduced
+signoff-own-reduced:
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced CHECK_LEVELS=rxq $(SIGNOFF_OWN_REDUCED) $(SIGNOFF_OWN_HIERARCHY)
+
+signoff-own-layouts:
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_LAYOUTS)
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced CHECK_LEVELS=rxq $(SIGNOFF_OWN_REDUCED)
+
+signoff-own-hierarchy:
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_HIERARCHY)
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced $(SIGNOFF_OWN_HIERARCHY)
+
+# Run the targets named in $(1) side by side, each by its own make with its
+# output in SIGNOFF_LOGS, and fail when any of them fails, after all end.
+define side_by_side
+	@mkdir -p $(SIGNOFF_LOGS)
+	@pids=""; for goal in $(1); do \
+	  echo "$$(date -u +%H:%M:%S) start $$goal, log in $(SIGNOFF_LOGS)/$$goal.log"; \
+	  $(MAKE) --no-print-directory $$goal > $(SIGNOFF_LOGS)/$$goal.log 2>&1 & pids="$$pids $$!:$$goal"; \
+	done; \
+	status=0; for entry in $$pids; do \
+	  goal=$${entry#*:}; \
+	  if wait $${entry%%:*}; then result=done; else result=FAILED; status=1; fi; \
+	  echo "$$(date -u +%H:%M:%S) $$result $$goal"; \
+	  grep -E '^(SIGNOFF |FAIL|PASS)' $(SIGNOFF_LOGS)/$$goal.log | sed 's/^/  /'; \
+	done; exit $$status
+endef
+
+# Every level at the release bars and every own check, on both outlines.
+# The steps that read nothing of each other run side by side: the two
+# partitions; then their sign-off runs beside the two top layouts; then
+# the two tops' runs, which read the partitions' verdicts, beside the own
+# checks of the layouts; then flat timing and skew, which read the runs.
+signoff:
+	$(call side_by_side,signoff-ready-rxq_slice signoff-ready-rxq_alloc)
+	$(call side_by_side,signoff-run-rxq_slice signoff-run-rxq_alloc signoff-tops)
+	$(call side_by_side,signoff-run-rxq signoff-run-rxq_reduced signoff-own-layouts)
+	$(call side_by_side,signoff-own-hierarchy)
 
 # Copy the partitions' abstracts and timing views for hand-off and for CI,
 # which routes no partition. The first line names the command that made them.
@@ -41,23 +103,6 @@ hand-off-views: $(addprefix views-,$(VIEW_LEVELS))
 	    sed '1s|^/\* generated-by: .* \*/|/* generated by make views-'$$level' */|' $$results/$${level}_$$corner.lib > $(VIEW_DIR)/$${level}_$$corner.lib; \
 	  done; \
 	done
-
-# The reduced outline is signed off from its own variant of the top's flow,
-# after the base outline, whose final layout is its frozen start.
-.PHONY: signoff-rxq_reduced
-signoff: signoff-rxq_reduced
-signoff-rxq_reduced:
-	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
-	$(SIGNOFF) run signoff/rxq_reduced.toml -j $(SIGNOFF_THREADS)
-
-# Run the project's own checks that read the top on the reduced outline.
-# The bench and the partitions' scan shift do not depend on the outline.
-SIGNOFF_OWN_REDUCED := check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift-rxq flat-timing clock-skew
-
-.PHONY: signoff-own-reduced
-signoff: signoff-own-reduced
-signoff-own-reduced:
-	$(MAKE) --no-print-directory TOP_OUTLINE=reduced CHECK_LEVELS=rxq $(SIGNOFF_OWN_REDUCED)
 
 # Hand-off of both outlines and both partitions to build/hand-off. Each
 # netlist and each SPEF is the one that the level's sign-off run judged, so

@@ -349,7 +349,10 @@ flow then sets each slice's branch against the allocator's. The registers
 that talk across the joint are not the middle of a slice's tree, which is
 43 ps wide at SS: the occupancy outputs sit near its late end. The pairs
 across the joint are narrowest with the middle of a slice's registers
-about 8 ps ahead of the middle of the allocator's, and that is the aim.
+about 8 ps ahead of the middle of the allocator's, and that is the aim on
+the base outline. On the reduced outline the aim is 3 ps behind, for the
+reason given at the end of this section. The layout flow takes the aim
+per outline (``SLICE_CLOCK_AIM`` in the top's settings).
 
 1. ``clock_balance.tcl``, after the tree, timed on a global route, puts
    delay buffers between a slice's gate and its clock pin where the slice
@@ -363,9 +366,12 @@ about 8 ps ahead of the middle of the allocator's, and that is the aim.
    allocator's driver again on the extracted wires, since the routed wires
    put the slices up to 7 ps from the global route's figure. The changed
    cells are legalised and their nets routed again.
-3. ``clock_trim.tcl`` swaps the threshold voltage of any delay buffers that
-   clock slices alone, which changes no wire, to bring every slice nearest
-   its aim. On the final layouts there are none, and the tree is LVT.
+   Where a slice has a delay buffer at its pin, that buffer is sized in
+   place of the gate, in LVT.
+3. ``clock_final.tcl`` reports each slice against its aim on the routed
+   wires and changes nothing. An earlier step here swapped the threshold
+   voltage of the slices' delay buffers and put SLVT cells in the tree,
+   which the plan sets in LVT.
 
 All three steps aim at the slow corner. Nothing is tuned at FF, where the
 gate and the delay buffers of a slice's branch and the trunk buffers of the
@@ -382,7 +388,11 @@ top differs from sign-off's, and the allocator's view loads a long clock
 wire differently from its real clock net. On the base outline these cancel
 to about 2 ps and the skew between allocator and slices is 28.6 ps at SS.
 On the reduced outline, where the allocator's driver stands at its pin,
-they do not, and the skew there is 38.5 ps at SS (runs/skew_closure.rst).
+they do not: with the base's aim the skew there was 38.5 ps at SS, and
+flat timing found the slices 8 to 16 ps early against the allocator. The
+reduced outline therefore aims its slices 11 ps later, 3 ps behind the
+allocator in the layout's timer. Each slice then takes one delay buffer,
+sized in LVT, and the skew is 27.2 ps at SS (runs/skew_closure.rst).
 
 No step of the flow moves the bank branch. Its registers are the top's own
 and are balanced by the tree builder with the top's other registers, the

@@ -91,7 +91,7 @@ synthesis, layout, simulation and equivalence tools and the steps each runs.
 | `make check-floorplan`, `make check-floorplan-routed`, `make vt-share`, `make leakage`, `make idle-power-run`, `make scan-shift`, `make flat-timing`, `make clock-skew` | the project's own checks, on the reduced outline with `TOP_OUTLINE=reduced` (`make signoff-own-reduced` runs them all) |
 | `make eco-rxq_slice`, `make eco-rxq_alloc` | the scripted ECOs on a routed partition: the slice's clock-pin slew, the allocator's last hold misses |
 | `make outline` | the outline at the utilisation targets, from the routed partitions |
-| `make signoff` | every level from a clean build to GDS with its ECO, then `signoff run` on `rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and the project's own checks |
+| `make signoff` | every level from a clean build to GDS with its ECO, then `signoff run --release` on `rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and the project's own checks on both outlines; steps that read nothing of each other run side by side, with their logs in `build/signoff-logs` (`SIGNOFF_FLAGS=` runs without the release bars) |
 | `make hand-off`, `make pin-files` | the hand-off set of both outlines and both partitions in `build/hand-off`, and the pin files of both outlines, compared |
 
 `.ci/run` installs what it uses and calls `make ci`. Build products go to
