@@ -65,22 +65,24 @@ on-chip variation, early on the first and late on the second.
      - 202 to 276 ps
      - 158 to 226 ps
    * - ``clk``, reduced
-     - 320 to 408 ps
-     - 234 to 305 ps
-     - 185 to 246 ps
+     - 340 to 412 ps
+     - 246 to 309 ps
+     - 194 to 251 ps
    * - ``ring_clk``, base
      - 85 to 100 ps
      - 67 to 77 ps
      - 56 to 64 ps
    * - ``ring_clk``, reduced
-     - 77 to 88 ps
-     - 60 to 69 ps
-     - 50 to 58 ps
+     - 76 to 89 ps
+     - 60 to 70 ps
+     - 50 to 59 ps
 
-These figures were read from the top's timing models of the layouts of
-commit 3be52e2 (``make views-rxq``). The two outlines place the top's own
-cells again, so their trees differ, and the reduced outline's ``clk`` tree
-is about 40 ps longer. Take the figures from the delivered models of the
+These figures were read from the top's timing models (``make views-rxq``)
+of the base layout of commit 3be52e2 and of the reduced layout of commit
+a48e1fd. The two outlines place the top's own cells again, so their trees
+differ. The reduced outline's ``clk`` tree is about 45 ps longer, and its
+earliest registers about 60 ps later, since each slice's branch there
+carries a delay buffer that the base's does not. Take the figures from the delivered models of the
 outline that you integrate.
 
 Balance your tree by taking the block's ``clk`` pin as a sink whose

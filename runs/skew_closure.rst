@@ -137,8 +137,64 @@ the partitions' clock pins:
 On the base outline these errors cancel to within about 2 ps between the
 allocator and the slices, which the 8 ps aim was set on. On the reduced
 outline the allocator's driver stands at its pin, so the third error
-should be small there (this was not measured), and flat timing finds the
-slices about 11 ps earlier against the allocator than the layout's timer
-says. The miss is open for the reduced outline (signoff/pending).
-Not tried: a balance that times the routed top with sign-off's own
-extraction, or flat timing, in the loop.
+should be small there (this was not measured).
+
+The register pairs of the 3be52e2 layout show by how much. Shifting each
+slice's clock later by d moves every pair launched by the allocator into
+that slice by +d and every pair launched by the slice by -d, and the pairs
+of each slice stay within 30 ps for d in these windows at SS: slice 0
++2.6 to +20.3 ps, slice 1 +8.5 to +24.5, slice 2 -0.6 to +17.3, slice 3
++4.8 to +14.0. All four meet at about +10 ps. The reduced outline's aim is
+therefore 11 ps later than the base's, 3 ps behind the allocator in the
+layout's timer (``SLICE_CLOCK_AIM`` in ``flow/rxq/config.mk``).
+
+A slice can only be made later by a delay buffer at its pin, which gives
+15 ps or more. A first try of the later aim put one on each slice, and the
+routed-layout step then swapped two of them to SLVT to land nearer the
+aim, which the plan's LVT tree does not allow; it was dropped unmeasured.
+The flow now sizes a slice's delay buffer in LVT where it sizes the branch
+gate (``BUFx2`` to ``BUFx12f``, on the global route and again on the routed
+wires), and the step on the routed layout only reports. The base outline
+has no delay buffers, and its layout is unchanged: a rebuild from a clean
+clone with these scripts gives the same final DEF.
+
+.. list-table:: Reduced outline, own checks and the top's sign-off slack
+   :header-rows: 1
+   :widths: 34 14 14 18 20
+
+   * - Layout
+     - skew SS / FF (ps)
+     - across levels SS / FF (ps)
+     - flat setup / hold, SS and FF (ps)
+     - top sign-off setup / hold (ps)
+   * - 3be52e2, the base's aim (8 ps ahead)
+     - 38.5 / 22.6
+     - 83.3 / 60.0
+     - +54.4 / +24.3, +307.9 / +5.2
+     - +34.4 / +7.9
+   * - aim 3 ps behind, delay buffers trimmed to SLVT
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - aim 3 ps behind, delay buffers sized in LVT (commit a48e1fd)
+     - **27.2 / 18.2**
+     - 65.7 / 55.1
+     - +29.5 / +23.9, +310.9 / +5.2
+     - +29.5 / +7.7
+
+The last row's layout has one LVT ``BUFx6f`` at each slice's pin and the
+allocator's pin driven by ``BUFx4``. Its figures come from ``signoff run
+signoff/rxq_reduced.toml --only parasitics`` and ``--only
+slack,frozen,clocks,electrical,levels`` (all passed) and from ``make
+clock-skew`` and ``make flat-timing`` with ``TOP_OUTLINE=reduced`` on that
+extraction, with the partitions' netlists and parasitics from their whole
+sign-off runs. The widest pairs at SS are slice 3's: -27.2 ps from the
+allocator into the slice, and -23.6 ps from the slice into the
+allocator. Setup at SS is now +29.5 ps in both flat timing and the top's
+sign-off, on one path inside the top: from the core reset's delay flop
+(clock edge at 450 ps, at the end of the tree) to the enable of slice 1's
+branch gate (clock edge at 108 ps, near the root). The worst setup path
+across a partition boundary has +74.0 ps (``core_ready[11]`` into the
+allocator). Not tried: a balance that times the routed top with
+sign-off's own extraction, or flat timing, in the loop.
