@@ -48,14 +48,16 @@ clock_settings = $(addprefix $(FLOW_DIR)/common/,wire_rc.tcl clock_tree.tcl cloc
 routing_settings = $(FLOW_DIR)/common/global_route_done.tcl
 finish_settings = $(FLOW_DIR)/common/final_figures.tcl $(wildcard $(FLOW_DIR)/rxq/upper_layers.tcl)
 
-# Draw stage $(2) of level $(1) as doc/images/$(1)_$(3).png.
+# Draw stage $(2) of level $(1) as doc/images/$(1)_$(3).png, or for the
+# top on another outline doc/images/$(1)_OUTLINE_$(3).png.
+image_name = $(1)$(if $(filter rxq,$(1)),$(if $(filter-out base,$(TOP_OUTLINE)),_$(TOP_OUTLINE)))_$(2)
 define draw_level
 	mkdir -p doc/images
 	cd $(PNR_DIR)/$(1) && IMAGE_DEF=$(call results_of,$(1))/$(2).def \
-	  IMAGE_FILE=$(CURDIR)/doc/images/$(1)_$(3).png \
+	  IMAGE_FILE=$(CURDIR)/doc/images/$(call image_name,$(1),$(3)).png \
 	  IMAGE_LEFS='$(if $(filter rxq,$(1)),$(call results_of,rxq_slice)/rxq_slice.lef $(call results_of,rxq_alloc)/rxq_alloc.lef)' \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/common/save_image.tcl
-	magick doc/images/$(1)_$(3).png -resize '800x800>' -colors 48 doc/images/$(1)_$(3).png
+	magick doc/images/$(call image_name,$(1),$(3)).png -resize '800x800>' -colors 48 doc/images/$(call image_name,$(1),$(3)).png
 endef
 
 # Keep the sum of a stage's settings in its stamp, and when the sum changes,
