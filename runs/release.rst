@@ -6,63 +6,84 @@ Release 1.0 delivers the block in both outlines: the base outline
 cedes the east strip to the host DMA block. Both use the same RTL, the same
 netlist of the top and the same partition databases.
 
-Release runs
+Sign-off run
 ------------
 
-Each configuration was run with ``signoff run CONFIG -j 4 --release`` from a
-clean clone of the repository placed beside the locked limits, with the
-build folder of the layouts below. A release run applies the release bars,
-compares its figures with ``runs/signoff.csv`` and fails on any open item.
-The verdict lines of each run are in ``runs/release/``.
+``make signoff`` ran once on a clean checkout of commit 3b3aed1, placed
+beside the locked limits, with an empty build folder, on 26 December 2026
+from 02:22 to 04:22 UTC: 120 minutes on a 15-core machine. It rebuilt every
+level from its RTL (synthesis, layout, the partitions' ECOs and views), ran
+``signoff run CONFIG -j 4 --release`` on all four configurations and every
+own check on both outlines, and ended with status 0. A release run applies
+the release bars, compares its figures with ``runs/signoff.csv`` and fails
+on any open item. The verdict lines of each run are in ``runs/release/``.
+
+.. list-table:: Steps of the run (UTC); steps in one row ran side by side
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Time
+     - Steps
+   * - 02:22 to 02:29
+     - the two partitions from RTL to routed layout, ECO and views
+   * - 02:29 to 03:03
+     - sign-off of ``rxq_slice`` (14 minutes) and ``rxq_alloc`` (34
+       minutes), beside both top layouts, the base first
+   * - 03:03 to 04:02
+     - sign-off of ``rxq`` and ``rxq_reduced`` (59 minutes each), beside the
+       own checks of the layouts: bench, floorplan (placed and routed), SLVT
+       share, leakage, idle power and scan shift, on both outlines
+   * - 04:02 to 04:22
+     - flat timing and skew at SS and FF on both outlines, from the sign-off
+       runs' netlists and parasitics
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 18 18 30
+   :widths: 18 22 22 38
 
    * - Configuration
-     - Commit
-     - Layout
      - Verdict
-     - Time on 4 threads
+     - Setup / hold slack
+     - Also
    * - ``rxq_slice``
-     - ab85ab6
-     - eb36dad
      - SIGNOFF PASS, 29 checks
-     - 13 minutes
+     - +83.2 / +6.8 ps
+     - IR 0.28%, mutants 28 of 30 and 18 of 20
    * - ``rxq_alloc``
-     - ab85ab6
-     - eb36dad
      - SIGNOFF PASS, 28 checks
-     - 35 minutes
+     - +34.2 / +5.2 ps
+     - IR 0.20%, mutants 29 of 30 and 20 of 20
    * - ``rxq``
-     - 9161167
-     - 3be52e2
      - SIGNOFF PASS, 30 checks
-     - 57 minutes
+     - +34.7 / +8.0 ps
+     - IR 0.73%, mutants 26 of 30 and 20 of 20
    * - ``rxq_reduced``
-     - ab85ab6
-     - 3be52e2
      - SIGNOFF PASS, 31 checks
-     - 61 minutes
+     - +29.5 / +7.7 ps
+     - IR 0.73%, mutants 26 of 30 and 20 of 20; frozen ports, logic and
+       pin order kept
 
-The reduced outline's first release run failed levels and record,
-because the allocator's release run, started beside it, emptied that run's
-folder (runs/release/rxq_reduced_first.txt). It was repeated alone. The
-commits between the runs change records and documents only: the
-figures in ``runs/signoff.csv`` that the later runs compare with, the run
-records and the plan.
+The rebuilt layouts are the ones recorded before the run: the final DEF of
+each level has the same SHA-256 as in the working build where the records
+were made (``rxq_slice`` 3ea3370d..., ``rxq_alloc`` cc02522a..., ``rxq``
+4a0b03b3..., ``rxq_reduced`` 8736fd78...). The base top's layout is that of
+commit 3be52e2 and the partitions' that of eb36dad; the reduced top's
+layout is new at commit a48e1fd (runs/skew_closure.rst), and its rows in
+``runs/signoff.csv`` come from partial runs with ``--record`` on it, since a
+release run compares with the record and cannot write it.
 
-The top's record was written by partial runs with ``--record`` on the same
-layouts (commits 9161167 and ab85ab6), since a release run compares with the
-record and cannot write it. The figures of the release runs equal the
-recorded ones.
+Earlier release runs, one configuration at a time from clean clones over a
+shared build of the same partitions and base top, also passed; the reduced
+outline's first one failed levels and record because the allocator's run,
+started beside it, emptied that run's folder
+(``runs/release/rxq_reduced_first.txt``). ``make signoff`` now starts each
+partition's run before either top's and never the same configuration
+twice.
 
 Own checks
 ----------
 
-The project's own checks ran on the same layouts.
-
-.. list-table::
+.. list-table:: Own checks of the same run
    :header-rows: 1
    :widths: 34 33 33
 
@@ -71,44 +92,43 @@ The project's own checks ran on the same layouts.
      - reduced
    * - flat timing, SS setup / hold
      - +68.2 / +24.3 ps
-     - +54.4 / +24.3 ps
+     - +29.5 / +23.9 ps
    * - flat timing, FF setup / hold
      - +312.2 / +5.2 ps
-     - +307.9 / +5.2 ps
-   * - skew across the hierarchy, SS / FF
+     - +310.9 / +5.2 ps
+   * - skew across the hierarchy, SS / FF (100 ps)
      - 75.5 / 62.8 ps
-     - 83.3 / 60.0 ps
+     - 65.7 / 55.1 ps
    * - skew between allocator and slices, SS / FF (30 ps)
      - 28.6 / 18.4 ps
-     - **38.5** / 22.6 ps, open
+     - 27.2 / 18.2 ps
    * - scan shift, 40 chains
+     - 40 intact, longest 1,017 (limit 1,167)
      - 40 intact, longest 1,017
-     - 40 intact, longest 1,017
-   * - idle power at SS / TT (15%)
-     - 10.92% / 6.41%
-     - 10.94% / 6.48%
+   * - idle power at SS / TT (15%), leakage at SS (8%)
+     - 10.92% / 6.41%, 4.87%
+     - 10.89% / 6.45%, 4.80%
    * - SLVT share, top / overall (28%)
      - 6.16% / 0.71%
-     - 5.39% / 0.64%
+     - 5.55% / 0.65%
    * - floorplan check, placed and routed
      - pass, 2 items open
      - pass, 2 items open
 
-The base outline's flat timing and skew were measured on the release run's
-netlist and parasitics, the reduced outline's on the same layout extracted
-by ``signoff run signoff/rxq_reduced.toml --only parasitics``. Scan shift,
-idle power and the SLVT share read the router's final netlists.
+The two open items of the floorplan check are the partitions' routed
+utilisation, 49.0% and 45.6% against 54% and 50% (``signoff/pending``).
+The bench's twelve runs passed in the same run.
 
 Hand-off
 --------
 
-``make hand-off`` built the hand-off set of both outlines and both
-partitions in ``build/hand-off`` after the release runs, without running
-sign-off again, since every level's run matched its layout. Its manifest
-gives SIGNOFF PASS for all four configurations and the checksum of every
-file. The pin files of both outlines match their abstracts (2,451 pins
-each), and the comparison keeps 2,327 pins in place and the 124 east pins
-in order::
+``make hand-off`` then ran in the same checkout, in 50 seconds, without
+running sign-off again, since every level's run matched its layout. Its
+manifest gives SIGNOFF PASS for all four configurations and the checksum of
+every file. It rewrote the partition views in ``views/`` from the final
+partitions, and they equal the committed ones. The pin files of both
+outlines match their abstracts (2,451 pins each), and the comparison keeps
+2,327 pins in place and the 124 east pins in order::
 
     PIN_COMPARE kept=2327 east=124 east_heights_changed=0
     PASS: 2327 pins keep their places and 124 east pins keep their order
@@ -116,12 +136,8 @@ in order::
 What is not done
 ----------------
 
-* One ``make signoff`` from a clean checkout, which rebuilds every level
-  and runs every configuration and own check in one go, was not run. The
-  layouts were rebuilt by the flow's own targets and each configuration
-  was signed off from a clean clone, as above.
-* The skew between allocator and slice registers on the reduced outline
-  misses the plan's 30 ps (runs/skew_closure.rst), so the reduced outline
-  is not signed off against its own checks.
 * Routed utilisation of the partitions stays under the targets at the
-  locked outline (signoff/pending).
+  locked outline (``signoff/pending``), which was sized from layouts with
+  hold buffers that sign-off does not need and may not change.
+* The threshold-voltage swap ECO (``make eco-vt-<level>``) is not applied
+  to the released layouts; the idle limit and leakage hold without it.

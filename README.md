@@ -13,40 +13,39 @@ its 4 x 32 crossbar and port buffers.
 
 ![Routed top level: the allocator across the north, four slices below, steering west and the ring node east](doc/images/rxq_routed.png)
 
-**Release 1.0, not signed off.** Every level is built at the outline
-locked at RTL freeze (die 357.696 x 255.960 um, 1.40:1, and the reduced
-outline 339.552 x 255.960 um). `signoff run --release` gives SIGNOFF PASS
-on `rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced` (runs/release.rst),
-and the hand-off set of both outlines is built by `make hand-off`. The block
-is not signed off: one `make signoff` from a clean checkout has not been
-run, the reduced outline misses the plan's 30 ps skew between allocator
-and slice registers, and the partitions' routed utilisation stays under
-its targets at the locked outline. Each open item stands in
-`signoff/pending` with its figure and cause.
+**Release 1.0, signed off.** Every level is built at the outline locked at
+RTL freeze (die 357.696 x 255.960 um, 1.40:1, and the reduced outline
+339.552 x 255.960 um). One `make signoff` from a clean checkout of commit
+3b3aed1 rebuilt every level and gave SIGNOFF PASS at the release bars on
+`rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and every own check
+passed on both outlines, in 120 minutes (runs/release.rst). The hand-off
+set of both outlines is built by `make hand-off`. Two items stay open in
+`signoff/pending`, and the floorplan check passes with them listed: the
+partitions' routed utilisation is under its targets at the locked outline,
+which may not change.
 
 ## Targets and results
 
-Each figure names its run in the last column. The sign-off figures come
-from `signoff run --release` on a clean clone of the commit named in
-`runs/release/`, the own checks from the same layouts (commit 3be52e2 for
-both tops, eb36dad for the partitions, whose layouts did not change).
-Figures through the SRAMs rest on the macro's typical-only Liberty with a
-10% derate and are estimates.
+Each figure names its run in the last column. Every figure comes from the
+one `make signoff` on a clean checkout of commit 3b3aed1: the sign-off
+figures from its `signoff run --release` of each configuration, the own
+checks from the same build. Figures through the SRAMs rest on the macro's
+typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Limit | rxq_slice | rxq_alloc | rxq (base) | rxq_reduced | Run |
 |---|---|---|---|---|---|---|
-| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | **PASS** (30 checks) | **PASS** (31 checks) | `signoff run --release` |
+| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | **PASS** (30 checks) | **PASS** (31 checks) | `signoff run --release` in `make signoff` |
 | die | locked outline | 62.640 x 147.960 um | 289.872 x 88.290 um | 357.696 x 255.960 um | 339.552 x 255.960 um | `goals` |
-| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +83.2 ps | +34.2 ps | +34.7 ps | +34.4 ps | `slack` |
-| hold slack, worst corner | >= 0 | +6.8 ps | +5.2 ps | +8.0 ps | +7.9 ps | `slack` |
-| flat setup / hold across the levels | >= 0 | | | +68.2 / +24.3 ps at SS, +312.2 / +5.2 ps at FF | +54.4 / +24.3 ps at SS, +307.9 / +5.2 ps at FF | `make flat-timing` |
-| clock skew across the hierarchy | <= 100 ps | | | 75.5 ps at SS, 62.8 ps at FF | 83.3 ps at SS, 60.0 ps at FF | `make clock-skew` |
-| skew between allocator and slice registers | <= 30 ps (plan) | | | 28.6 ps at SS, 18.4 ps at FF | **38.5 ps** at SS (open), 22.6 ps at FF | `make clock-skew` |
+| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +83.2 ps | +34.2 ps | +34.7 ps | +29.5 ps | `slack` |
+| hold slack, worst corner | >= 0 | +6.8 ps | +5.2 ps | +8.0 ps | +7.7 ps | `slack` |
+| flat setup / hold across the levels | >= 0 | | | +68.2 / +24.3 ps at SS, +312.2 / +5.2 ps at FF | +29.5 / +23.9 ps at SS, +310.9 / +5.2 ps at FF | `make flat-timing` |
+| clock skew across the hierarchy | <= 100 ps | | | 75.5 ps at SS, 62.8 ps at FF | 65.7 ps at SS, 55.1 ps at FF | `make clock-skew` |
+| skew between allocator and slice registers | <= 30 ps (plan) | | | 28.6 ps at SS, 18.4 ps at FF | 27.2 ps at SS, 18.2 ps at FF | `make clock-skew` |
 | static IR drop | 1% partition, 2% top | 0.28% | 0.20% | 0.73% | 0.73% | `signoff` |
 | utilisation after routing (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 49.0% (open) | 45.6% (open) | | | `make check-floorplan-routed` |
 | channels between slices | <= 12 um | | | 9.072 um | 9.072 um | floorplan |
-| SLVT share of cells | <= 28% | 0.11% | 0.03% | 6.16% (0.71% overall) | 5.39% (0.64% overall) | `make vt-share` |
-| idle standard-cell power against full load, SS / TT | <= 15% | | | **10.92% / 6.41%** block (leakage 4.87% at SS) | **10.94% / 6.48%** block (leakage 4.81% at SS) | `make idle-power-run` |
+| SLVT share of cells | <= 28% | 0.11% | 0.03% | 6.16% (0.71% overall) | 5.55% (0.65% overall) | `make vt-share` |
+| idle standard-cell power against full load, SS / TT | <= 15% | | | **10.92% / 6.41%** block (leakage 4.87% at SS) | **10.89% / 6.45%** block (leakage 4.80% at SS) | `make idle-power-run` |
 | ingress rate, sustained workload | 1000 per 1000 cycles | | | 1000 | 1000 | bench `+test=workload` |
 | pop latency, largest | <= 7 cycles | | | 5 | 5 | same |
 | steal latency, largest | <= 10 cycles | | | 9 | 9 | same |
@@ -61,11 +60,6 @@ to the allocator's clock pin, which stays free-running
 
 ## Open items
 
-- Skew between allocator and slice registers on the reduced outline is
-  38.5 ps at SS against the plan's 30 ps (22.6 ps at FF). The clock
-  balance aims by the layout's timer, whose errors at the partitions'
-  clock pins cancel on the base tree and not on the reduced one
-  (runs/skew_closure.rst). Flat timing passes on both outlines.
 - Utilisation after routing is 49.0% in the slice and 45.6% in the
   allocator, against 54% and 50%. The locked outline was sized from
   layouts whose flow added hold buffers that sign-off does not need; with
