@@ -23,3 +23,5 @@ foreach slice [lsort $slices] {
   set name [expr {$driver eq "" ? "a shared net" : [[$driver getMaster] getName]}]
   utl::info FLW 978 "$slice registers at [format %.1f $middle] ps, [format %+.1f [expr {$middle - [slice_aim $slice $allocator]}]] ps from the aim, driven by $name"
 }
+set others [lmap inst [clock_tree_cells] {expr {[string match *_L [[$inst getMaster] getName]] ? [continue] : "[$inst getName] [[$inst getMaster] getName]"}}]
+utl::info FLW 979 "[llength [clock_tree_cells]] cells in the clock trees, [llength $others] not in LVT[expr {[llength $others] ? ": [join $others {, }]" : ""}]"

@@ -87,7 +87,9 @@ for {set round 1} {$round <= 2} {incr round} {
 # Size the branch gates and the allocator's driver again against the routed
 # wires, which put the slices up to 7 ps from where the global route had
 # them, then legalise the cells that changed and route their nets again.
+# First put every clock cell that repair left in RVT or SLVT into LVT.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+clock_tree_to_lvt
 set places {}
 set masters {}
 foreach inst [$block getInsts] {

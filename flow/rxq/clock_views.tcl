@@ -193,3 +193,66 @@ proc balance_partitions {slices} {
   }
   return $allocator
 }
+
+# Cells of the top's clock trees: every buffer and clock gate reached from
+# the clk and ring_clk pins through buffers and clock gates.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets {}
+  foreach name {clk ring_clk} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match BUF* $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+        lappend cells $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The plan sets the top's clock trees in LVT. Placement repair may leave a
+# clock gate in RVT (it did on the reduced outline: two slices' branch
+# gates and three leaf gates), so swap each such cell to its LVT twin,
+# which has the same footprint and pins, so that no wire changes.
+proc clock_tree_to_lvt {} {
+  set swapped {}
+  foreach inst [clock_tree_cells] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(R|SL)$} $name -> stem]} {
+      set twin [[ord::get_db] findMaster ${stem}L]
+      if {$twin eq "NULL"} {
+        utl::error FLW 985 "clock cell [$inst getName] ($name) has no LVT twin"
+      }
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch $keep
+      lappend swapped "[$inst getName] $name"
+    }
+  }
+  utl::info FLW 984 "clock trees in LVT, [llength $swapped] cells swapped[expr {[llength $swapped] ? ": [join $swapped {, }]" : ""}]"
+}
