@@ -65,7 +65,7 @@ on-chip variation, early on the first and late on the second.
      - 202 to 276 ps
      - 158 to 226 ps
    * - ``clk``, reduced
-     - 340 to 412 ps
+     - 339 to 412 ps
      - 246 to 309 ps
      - 194 to 251 ps
    * - ``ring_clk``, base
@@ -79,7 +79,7 @@ on-chip variation, early on the first and late on the second.
 
 These figures were read from the top's timing models (``make views-rxq``)
 of the base layout of commit 3be52e2 and of the reduced layout of commit
-a48e1fd. The two outlines place the top's own cells again, so their trees
+64f0262. The two outlines place the top's own cells again, so their trees
 differ. The reduced outline's ``clk`` tree is about 45 ps longer, and its
 earliest registers about 60 ps later, since each slice's branch there
 carries a delay buffer that the base's does not. Take the figures from the delivered models of the

@@ -367,7 +367,10 @@ per outline (``SLICE_CLOCK_AIM`` in the top's settings).
    put the slices up to 7 ps from the global route's figure. The changed
    cells are legalised and their nets routed again.
    Where a slice has a delay buffer at its pin, that buffer is sized in
-   place of the gate, in LVT.
+   place of the gate, in LVT. Before this sizing every buffer and clock
+   gate reached from the ``clk`` and ``ring_clk`` pins that placement
+   repair left in RVT or SLVT is swapped to its LVT twin, which keeps the
+   footprint and the wires, so that both trees are LVT as this plan sets.
 3. ``clock_final.tcl`` reports each slice against its aim on the routed
    wires and changes nothing. An earlier step here swapped the threshold
    voltage of the slices' delay buffers and put SLVT cells in the tree,

@@ -48,7 +48,7 @@ rxq_reduced,bench_pop_latency_max,5
 rxq_reduced,bench_steady_end_ns,9664
 rxq_reduced,bench_steady_start_ns,704
 rxq_reduced,bench_steal_latency_max,9
-rxq_reduced,cell_area_um2,2245
+rxq_reduced,cell_area_um2,2245.07
 rxq_reduced,core_area_um2,85812.3
 rxq_reduced,die_area_um2,86911.7
 rxq_reduced,excepted_endpoints,340
@@ -56,11 +56,11 @@ rxq_reduced,exceptions,10
 rxq_reduced,hold_slack_ns,0.00766
 rxq_reduced,max_delays_ns,11.119
 rxq_reduced,period_ns,1.119
-rxq_reduced,power_mw,92.6936
-rxq_reduced,setup_slack_ns,0.029518
+rxq_reduced,power_mw,92.6958
+rxq_reduced,setup_slack_ns,0.031958
 rxq_reduced,synth_cells,8635
 rxq_reduced,timed_endpoints,16134
-rxq_reduced,wire_length_um,139340
+rxq_reduced,wire_length_um,139341
 rxq_slice,bench_cycles,11151
 rxq_slice,bench_idle_end_ns,4848
 rxq_slice,bench_idle_start_ns,368

@@ -178,23 +178,38 @@ clone with these scripts gives the same final DEF.
      - not measured
      - not measured
    * - aim 3 ps behind, delay buffers sized in LVT (commit a48e1fd)
-     - **27.2 / 18.2**
+     - 27.2 / 18.2
      - 65.7 / 55.1
      - +29.5 / +23.9, +310.9 / +5.2
      - +29.5 / +7.7
+   * - the same, every clock cell in LVT (commit 64f0262)
+     - **27.2 / 17.8**
+     - 67.5 / 55.1
+     - +32.7 / +23.9, +309.4 / +5.2
+     - +32.0 / +7.7
 
-The last row's layout has one LVT ``BUFx6f`` at each slice's pin and the
-allocator's pin driven by ``BUFx4``. Its figures come from ``signoff run
+The layout of a48e1fd has one LVT ``BUFx6f`` at each slice's pin and the
+allocator's pin driven by ``BUFx4``, but placement repair had left five
+clock gates of the top in RVT: the branch gates of slices 0 and 1, two
+counter gates in ``u_csr`` and a steering hold gate. The base outline has
+none. The routing stage now swaps every clock cell reached from the clock
+pins that is not LVT to its LVT twin before it sizes the branches on the
+routed wires (``clock_tree_to_lvt`` in ``flow/rxq/clock_views.tcl``); on
+the base outline it swaps nothing and the final DEF is unchanged. On the
+reduced outline the slices' delay buffers then size to ``BUFx12f``,
+``BUFx4``, ``BUFx6f`` and ``BUFx6f``, and all 307 clock cells are LVT.
+The figures of the last two rows come from ``signoff run
 signoff/rxq_reduced.toml --only parasitics`` and ``--only
 slack,frozen,clocks,electrical,levels`` (all passed) and from ``make
 clock-skew`` and ``make flat-timing`` with ``TOP_OUTLINE=reduced`` on that
 extraction, with the partitions' netlists and parasitics from their whole
 sign-off runs. The widest pairs at SS are slice 3's: -27.2 ps from the
-allocator into the slice, and -23.6 ps from the slice into the
-allocator. Setup at SS is now +29.5 ps in both flat timing and the top's
-sign-off, on one path inside the top: from the core reset's delay flop
+allocator into the slice, and -23.5 ps from the slice into the
+allocator. At a48e1fd setup at SS was +29.5 ps in both flat timing and the
+top's sign-off, on one path inside the top: from the core reset's delay flop
 (clock edge at 450 ps, at the end of the tree) to the enable of slice 1's
-branch gate (clock edge at 108 ps, near the root). The worst setup path
+branch gate (clock edge at 108 ps, near the root), then an RVT gate; with
+the gate in LVT it is +32.0 ps. The worst setup path
 across a partition boundary has +74.0 ps (``core_ready[11]`` into the
 allocator). Not tried: a balance that times the routed top with
 sign-off's own extraction, or flat timing, in the loop.
