@@ -9,9 +9,9 @@ netlist of the top and the same partition databases.
 Sign-off run
 ------------
 
-``make signoff`` ran once on a clean checkout of commit 3b3aed1, placed
-beside the locked limits, with an empty build folder, on 26 December 2026
-from 02:22 to 04:22 UTC: 120 minutes on a 15-core machine. It rebuilt every
+``make signoff`` ran on a clean checkout of commit 64f0262, placed beside
+the locked limits, with an empty build folder, on 26 December 2026 from
+04:46 to 06:43 UTC: 117 minutes on a 15-core machine. It rebuilt every
 level from its RTL (synthesis, layout, the partitions' ECOs and views), ran
 ``signoff run CONFIG -j 4 --release`` on all four configurations and every
 own check on both outlines, and ended with status 0. A release run applies
@@ -24,16 +24,16 @@ on any open item. The verdict lines of each run are in ``runs/release/``.
 
    * - Time
      - Steps
-   * - 02:22 to 02:29
+   * - 04:46 to 04:53
      - the two partitions from RTL to routed layout, ECO and views
-   * - 02:29 to 03:03
-     - sign-off of ``rxq_slice`` (14 minutes) and ``rxq_alloc`` (34
+   * - 04:53 to 05:24
+     - sign-off of ``rxq_slice`` (13 minutes) and ``rxq_alloc`` (32
        minutes), beside both top layouts, the base first
-   * - 03:03 to 04:02
-     - sign-off of ``rxq`` and ``rxq_reduced`` (59 minutes each), beside the
+   * - 05:24 to 06:22
+     - sign-off of ``rxq`` and ``rxq_reduced`` (58 minutes each), beside the
        own checks of the layouts: bench, floorplan (placed and routed), SLVT
        share, leakage, idle power and scan shift, on both outlines
-   * - 04:02 to 04:22
+   * - 06:22 to 06:43
      - flat timing and skew at SS and FF on both outlines, from the sign-off
        runs' netlists and parasitics
 
@@ -59,18 +59,28 @@ on any open item. The verdict lines of each run are in ``runs/release/``.
      - IR 0.73%, mutants 26 of 30 and 20 of 20
    * - ``rxq_reduced``
      - SIGNOFF PASS, 31 checks
-     - +29.5 / +7.7 ps
+     - +32.0 / +7.7 ps
      - IR 0.73%, mutants 26 of 30 and 20 of 20; frozen ports, logic and
        pin order kept
 
 The rebuilt layouts are the ones recorded before the run: the final DEF of
 each level has the same SHA-256 as in the working build where the records
 were made (``rxq_slice`` 3ea3370d..., ``rxq_alloc`` cc02522a..., ``rxq``
-4a0b03b3..., ``rxq_reduced`` 8736fd78...). The base top's layout is that of
+4a0b03b3..., ``rxq_reduced`` 6fbd6a77...). The base top's layout is that of
 commit 3be52e2 and the partitions' that of eb36dad; the reduced top's
-layout is new at commit a48e1fd (runs/skew_closure.rst), and its rows in
-``runs/signoff.csv`` come from partial runs with ``--record`` on it, since a
-release run compares with the record and cannot write it.
+layout is new at commit 64f0262 (runs/skew_closure.rst). Its rows in
+``runs/signoff.csv`` come from partial runs with ``--record`` on that
+layout, made while this run went on and committed after it (00d95aa),
+since a release run compares with the record and cannot write it. The run
+compared with the rows of the reduced layout before it (commit a48e1fd),
+which lie within the record's 2% of every figure (setup slack +29.5
+against +32.0 ps, against a tolerance of 22 ps).
+
+An earlier ``make signoff`` on a clean checkout of commit 3b3aed1, from
+02:22 to 04:22 UTC the same day, also passed on all four configurations and
+every own check. Its reduced layout still had five clock gates in RVT; the
+fix (64f0262) changed only the reduced layout, and this run replaces that
+one.
 
 Earlier release runs, one configuration at a time from clean clones over a
 shared build of the same partitions and base top, also passed; the reduced
@@ -92,16 +102,16 @@ Own checks
      - reduced
    * - flat timing, SS setup / hold
      - +68.2 / +24.3 ps
-     - +29.5 / +23.9 ps
+     - +32.7 / +23.9 ps
    * - flat timing, FF setup / hold
      - +312.2 / +5.2 ps
-     - +310.9 / +5.2 ps
+     - +309.4 / +5.2 ps
    * - skew across the hierarchy, SS / FF (100 ps)
      - 75.5 / 62.8 ps
-     - 65.7 / 55.1 ps
+     - 67.5 / 55.1 ps
    * - skew between allocator and slices, SS / FF (30 ps)
      - 28.6 / 18.4 ps
-     - 27.2 / 18.2 ps
+     - 27.2 / 17.8 ps
    * - scan shift, 40 chains
      - 40 intact, longest 1,017 (limit 1,167)
      - 40 intact, longest 1,017
@@ -122,7 +132,7 @@ The bench's twelve runs passed in the same run.
 Hand-off
 --------
 
-``make hand-off`` then ran in the same checkout, in 50 seconds, without
+``make hand-off`` then ran in the same checkout, in 48 seconds, without
 running sign-off again, since every level's run matched its layout. Its
 manifest gives SIGNOFF PASS for all four configurations and the checksum of
 every file. It rewrote the partition views in ``views/`` from the final

@@ -16,9 +16,9 @@ its 4 x 32 crossbar and port buffers.
 **Release 1.0, signed off.** Every level is built at the outline locked at
 RTL freeze (die 357.696 x 255.960 um, 1.40:1, and the reduced outline
 339.552 x 255.960 um). One `make signoff` from a clean checkout of commit
-3b3aed1 rebuilt every level and gave SIGNOFF PASS at the release bars on
+64f0262 rebuilt every level and gave SIGNOFF PASS at the release bars on
 `rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and every own check
-passed on both outlines, in 120 minutes (runs/release.rst). The hand-off
+passed on both outlines, in 117 minutes (runs/release.rst). The hand-off
 set of both outlines is built by `make hand-off`. Two items stay open in
 `signoff/pending`, and the floorplan check passes with them listed: the
 partitions' routed utilisation is under its targets at the locked outline,
@@ -27,7 +27,7 @@ which may not change.
 ## Targets and results
 
 Each figure names its run in the last column. Every figure comes from the
-one `make signoff` on a clean checkout of commit 3b3aed1: the sign-off
+one `make signoff` on a clean checkout of commit 64f0262: the sign-off
 figures from its `signoff run --release` of each configuration, the own
 checks from the same build. Figures through the SRAMs rest on the macro's
 typical-only Liberty with a 10% derate and are estimates.
@@ -36,11 +36,11 @@ typical-only Liberty with a 10% derate and are estimates.
 |---|---|---|---|---|---|---|
 | sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | **PASS** (30 checks) | **PASS** (31 checks) | `signoff run --release` in `make signoff` |
 | die | locked outline | 62.640 x 147.960 um | 289.872 x 88.290 um | 357.696 x 255.960 um | 339.552 x 255.960 um | `goals` |
-| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +83.2 ps | +34.2 ps | +34.7 ps | +29.5 ps | `slack` |
+| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +83.2 ps | +34.2 ps | +34.7 ps | +32.0 ps | `slack` |
 | hold slack, worst corner | >= 0 | +6.8 ps | +5.2 ps | +8.0 ps | +7.7 ps | `slack` |
-| flat setup / hold across the levels | >= 0 | | | +68.2 / +24.3 ps at SS, +312.2 / +5.2 ps at FF | +29.5 / +23.9 ps at SS, +310.9 / +5.2 ps at FF | `make flat-timing` |
-| clock skew across the hierarchy | <= 100 ps | | | 75.5 ps at SS, 62.8 ps at FF | 65.7 ps at SS, 55.1 ps at FF | `make clock-skew` |
-| skew between allocator and slice registers | <= 30 ps (plan) | | | 28.6 ps at SS, 18.4 ps at FF | 27.2 ps at SS, 18.2 ps at FF | `make clock-skew` |
+| flat setup / hold across the levels | >= 0 | | | +68.2 / +24.3 ps at SS, +312.2 / +5.2 ps at FF | +32.7 / +23.9 ps at SS, +309.4 / +5.2 ps at FF | `make flat-timing` |
+| clock skew across the hierarchy | <= 100 ps | | | 75.5 ps at SS, 62.8 ps at FF | 67.5 ps at SS, 55.1 ps at FF | `make clock-skew` |
+| skew between allocator and slice registers | <= 30 ps (plan) | | | 28.6 ps at SS, 18.4 ps at FF | 27.2 ps at SS, 17.8 ps at FF | `make clock-skew` |
 | static IR drop | 1% partition, 2% top | 0.28% | 0.20% | 0.73% | 0.73% | `signoff` |
 | utilisation after routing (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 49.0% (open) | 45.6% (open) | | | `make check-floorplan-routed` |
 | channels between slices | <= 12 um | | | 9.072 um | 9.072 um | floorplan |
