@@ -70,7 +70,7 @@ were made (``rxq_slice`` 3ea3370d..., ``rxq_alloc`` cc02522a..., ``rxq``
 commit 3be52e2 and the partitions' that of eb36dad; the reduced top's
 layout is new at commit 64f0262 (runs/skew_closure.rst). Its rows in
 ``runs/signoff.csv`` come from partial runs with ``--record`` on that
-layout, made while this run went on and committed after it (00d95aa),
+layout, made and committed (00d95aa) while this run went on,
 since a release run compares with the record and cannot write it. The run
 compared with the rows of the reduced layout before it (commit a48e1fd),
 which lie within the record's 2% of every figure (setup slack +29.5
