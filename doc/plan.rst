@@ -992,13 +992,14 @@ The first estimate of the plan was a die of about 286 x 204 um with a
 232 x 26 um allocator strip. The port buffers do not fit such a strip (see
 Port-buffer flops below), so the partitions were sized from the first
 synthesis instead, with every flop counted as its scan twin and taps and
-SRAMs included, at 54% for a slice and 50% for the allocator. The slice was
-made wider than first planned, so that the die stays near 1.4:1, and just
-tall enough for its column of four SRAMs. All sizes and places in x are
-multiples of 0.432 um, which the site and the M3 and M5 track pitches divide,
-and heights are whole rows. The outline is frozen with the RTL.
+SRAMs included, at 54% for a slice and 50% for the allocator. The die and
+its pins were frozen with the RTL. In release 1.1 the partitions are sized
+again from release 1.0's routed layouts (see Partition outlines below), and
+the top keeps its die and every pin. All sizes and places in x are multiples
+of 0.432 um, which the site and the M3 and M5 track pitches divide, and
+heights are whole rows.
 
-.. list-table:: Regions as placed
+.. list-table:: Regions as placed in release 1.1
    :header-rows: 1
    :widths: 22 48 30
 
@@ -1010,30 +1011,31 @@ and heights are whole rows. The outline is frozen with the RTL.
      - 357.696 x 255.96 um (1.40:1), the outline at RTL freeze
    * - allocator
      - north strip under the core pins, from x = 25.488 um, 3.24 um below
-       the north edge
-     - 289.872 x 88.29 um, 50% utilization after routing
+       the north edge, as in release 1.0
+     - 289.872 x 80.46 um, 50% utilization after routing
    * - slices 0 to 3
-     - one row from x = 31.536 um and y = 10.26 um, west to east, 6.21 um
-       joint to the allocator, 9.072 um channels between slices
-     - each 62.64 x 147.96 um, 54% utilization of cells, taps and SRAMs
+     - one row from x = 39.744 um and y = 18.09 um, west to east, centred
+       under the allocator, 6.21 um joint to the allocator, 11.664 um
+       channels between slices
+     - each 56.592 x 147.96 um, 54% utilization of cells, taps and SRAMs
        after routing
    * - SRAMs
      - in each slice, a column of four on its west edge, pins facing east
      - 8.36 x 33.6 um each
    * - steering
      - top logic, west column next to the ``rx_`` pins, west of slice 0
-     - 30.5 um wide
+     - 38.7 um wide
    * - ring node and steal counters
      - top logic, east column next to the ``ring_`` pins, west of the
        east strip, east of slice 3
-     - 29.2 um wide
+     - 37.4 um wide
    * - channels between slices
-     - rows of 7 um between the slices' row halos, for the buffers of the
-       allocator's scan, reset and clock nets
-     - 9.072 um wide
+     - rows of about 9.6 um between the slices' row halos, for the buffers
+       of the allocator's scan, reset and clock nets
+     - 11.664 um wide
    * - south channel
      - enqueue bus from the steering unit to every slice, scan ports
-     - 10.26 um high
+     - 18.09 um high
    * - north gap
      - between the allocator and the core pins: the allocator's 1.08 um
        row halo, six rows for the top's port buffers and 0.54 um to the
@@ -1105,24 +1107,51 @@ the reduced outline needs no change to any partition.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partitions were sized from the first synthesis, and the routed
+The partitions were first sized from the first synthesis, and the routed
 layouts came out denser, because scan, the clock trees, the port buffers
-and hold repair added area. The outline that the targets give is derived
-from the routed layouts (slice run slice-13, allocator run alloc-16 with
-its hold ECO) with ``make outline`` (scripts/outline.py). It takes the area
-of every cell, SRAMs and taps included, and fillers and decaps left out,
-and sizes each core at its target. The allocator keeps its overhang of
-7.344 um beyond the slices on both sides, and the top keeps its channels,
-its west and east columns, the south channel and the north gap, so the die
-grows with the partitions alone. A slice must be at least as tall as its
-SRAM column, and it is made taller, a row at a time, until the die is
-nearest 1.4:1.
+and hold repair added area. The outline at RTL freeze was derived from the
+routed layouts of that time (slice run slice-13, allocator run alloc-16 with
+its hold ECO) at the targets: slices of 62.64 x 147.96 um and an allocator
+of 289.872 x 88.29 um in the die of 357.696 x 255.96 um, with slices from
+x = 31.536 um and y = 10.26 um and 9.072 um channels. Release 1.0 was built
+in it. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
+Partition outlines of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 kept the outline at RTL freeze, and its routed partitions came
+out at 49.0% (slice) and 45.6% (allocator), because the layouts that had
+sized them carried hold buffers that sign-off does not need. Release 1.1
+derives the partitions' outlines again from release 1.0's final layouts with
+``make outline`` (scripts/outline.py), which takes the area of every cell,
+SRAMs and taps included, and fails when the geometry does not hold the
+outline that it derives. Each core is sized at its target and rounded to the
+site or the row toward the smaller core, since the floorplan check allows
+1 point below the target and 4 above. The slice keeps the height of its
+SRAM column and narrows, and the allocator keeps the width that the top's
+core pins above it fix and grows shorter.
 
 .. include:: outline_table.rst
 
-This outline is the goal of the next floorplan. It will be locked on
-``die_area_um2``, and after the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+The top keeps its die, its core and every pin of both outlines: the top's
+pins are placed from release 1.0's pin files, and ``make hand-off`` fails if
+a pin's name, direction, layer, place, width or edge differs from them. The
+allocator keeps its x, its width and its north edge, so its core pins stay
+under the top's. The space that the smaller partitions free is spent where
+release 1.0 ran short:
+
+* The south channel grows from 10.26 to 18.09 um by the 7.83 um that the
+  allocator gives up. It held release 1.0's tightest routing (the final
+  global route of the base top found its fullest gcells there, at 92% of
+  what detailed routing can fill, at x = 85.5 um), with the enqueue bus
+  from the steering unit to every slice and the scan ports.
+* The channels between slices grow from 9.072 to 11.664 um, so their rows
+  hold more of the buffers on the allocator's scan, reset and clock nets.
+* The slices are centred under the allocator, so the middle channel, where
+  the clock trunk rises from the ``clk`` pin to the allocator's, stays at
+  x = 170.4 um. The steering column in the west and the ring column in the
+  east each widen by 8.2 um.
 
 Power grid and IR drop
 ----------------------

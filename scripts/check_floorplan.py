@@ -12,8 +12,8 @@ PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "plat
 
 # utilisation targets in percent of the core, with the band that is allowed
 UTILISATION = {"rxq_slice": 54.0, "rxq_alloc": 50.0}
-UTILISATION_BELOW = 3.0
-UTILISATION_ABOVE = 6.0
+UTILISATION_BELOW = 1.0
+UTILISATION_ABOVE = 4.0
 
 TOP_LAYER = {"rxq_slice": "M6", "rxq_alloc": "M6", "rxq": "M7"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]

@@ -39,116 +39,108 @@ def used_area(path, sizes):
     return used
 
 
+def down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pnr", required=True)
+    parser.add_argument("--pnr", required=True, help="layout folder of the release whose cell content is sized")
+    parser.add_argument("--release", required=True, help="name of that release, for the table")
     parser.add_argument("--flow", required=True)
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--aspect", type=float, default=1.4)
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM_LEF, name) for name in sorted(os.listdir(PLATFORM_LEF))
             if name.startswith("asap7sc7p5t_28_") or name == "fakeregfile_128x64.lef"]
     sizes = master_sizes(lefs)
 
-    # Take each partition's routed area, SRAMs and taps included
+    # Take each partition's routed area, SRAMs and taps included, and its
+    # outline in that release from the DEF itself
     used = {}
-    cores = {}
+    outlines = {}
     for level in ("rxq_slice", "rxq_alloc"):
         path = os.path.join(args.pnr, level, "results/asap7", level, "base", "%s.def" % args.stage)
         if not os.path.exists(path):
             sys.exit("FAIL: %s not found" % path)
         print("reading %s" % path)
         used[level] = used_area(path, sizes)
-        core = geometry(args.flow, level, "core")
-        cores[level] = (core[2] - core[0], core[3] - core[1])
+        die = Layout(path).die
+        outlines[level] = (die[2] - die[0], die[3] - die[1])
 
     inset_x = tcl_value(args.flow, "part_inset_x")
     inset_y = tcl_value(args.flow, "part_inset_y")
-    slice_width = tcl_value(args.flow, "slice_width")
     slice_height = tcl_value(args.flow, "slice_height")
     alloc_width = tcl_value(args.flow, "alloc_width")
-    alloc_height = tcl_value(args.flow, "alloc_height")
     slice_channel = tcl_value(args.flow, "slice_channel")
-    die_width = tcl_value(args.flow, "die_width")
-    die_height = tcl_value(args.flow, "die_height")
 
-    # Size the partitions at their targets: the allocator across the slices
-    # with the same overhang, and the top with its channels, columns and
-    # strips kept. The slice is at least as tall as its SRAM column, and is
-    # made taller, a row at a time, until the die comes nearest the aspect.
-    overhang = alloc_width - (4 * slice_width + 3 * slice_channel)
+    # Size each core at its target, rounded to the site or row toward the
+    # smaller core, since the check allows 1 point below and 4 above. The
+    # slice keeps the height of its SRAM column and the allocator the width
+    # that the top's core pins fix.
+    slice_core_height = slice_height - 2 * inset_y
+    slice_width = down(used["rxq_slice"] / (UTILISATION["rxq_slice"] / 100.0) / slice_core_height + 2 * inset_x, SITE)
+    alloc_core_width = alloc_width - 2 * inset_x
+    alloc_height = down(used["rxq_alloc"] / (UTILISATION["rxq_alloc"] / 100.0) / alloc_core_width, ROW) + 2 * inset_y
+    derived = {"rxq_slice": (slice_width, slice_height), "rxq_alloc": (alloc_width, alloc_height)}
 
-    def outline(height):
-        core_height = height - 2 * inset_y
-        width = up(used["rxq_slice"] / (UTILISATION["rxq_slice"] / 100.0) / core_height + 2 * inset_x, SITE)
-        strip = 4 * width + 3 * slice_channel + overhang
-        strip_height = up(used["rxq_alloc"] / (UTILISATION["rxq_alloc"] / 100.0) / (strip - 2 * inset_x) + 2 * inset_y, ROW)
-        top_width = die_width + (strip - alloc_width)
-        top_height = die_height + (strip_height - alloc_height) + (height - slice_height)
-        return width, strip, strip_height, top_width, top_height
+    # The geometry must hold the derived outline, and the slices must fit
+    # under the allocator with the channels
+    faults = []
+    for level, name in (("rxq_slice", "slice_width"), ("rxq_alloc", "alloc_height")):
+        value = tcl_value(args.flow, name)
+        wanted = derived[level][0 if name.endswith("width") else 1]
+        if abs(value - wanted) > 0.0005:
+            faults.append("geometry %s is %.3f um, the derived outline %.3f um" % (name, value, wanted))
+    strip = 4 * slice_width + 3 * slice_channel
+    if strip > alloc_width:
+        faults.append("the slices and channels take %.3f um, wider than the allocator's %.3f um" % (strip, alloc_width))
+    if slice_channel > 12.0:
+        faults.append("channels of %.3f um are wider than 12 um" % slice_channel)
 
-    best = None
-    for step in range(400):
-        height = slice_height + step * ROW
-        candidate = outline(height)
-        gap = abs(candidate[3] / candidate[4] - args.aspect)
-        if best is None or gap < best[0]:
-            best = (gap, height, candidate)
-    new_slice_height = best[1]
-    new_slice_width, new_alloc_width, new_alloc_height, new_die_width, new_die_height = best[2]
-
-    rows = [
-        ("``rxq_slice``", used["rxq_slice"], cores["rxq_slice"], (slice_width, slice_height),
-         (new_slice_width, new_slice_height), UTILISATION["rxq_slice"]),
-        ("``rxq_alloc``", used["rxq_alloc"], cores["rxq_alloc"], (alloc_width, alloc_height),
-         (new_alloc_width, new_alloc_height), UTILISATION["rxq_alloc"]),
-    ]
     lines = [
-        ".. Generated by scripts/outline.py from the %s layouts; do not edit." % args.stage,
+        ".. Generated by scripts/outline.py (make outline) from the %s layouts of %s; do not edit." % (args.stage, args.release),
         "",
-        ".. list-table:: Outline at the utilisation targets",
+        ".. list-table:: Partition outlines at the utilisation targets",
         "   :header-rows: 1",
         "",
         "   * - Level",
-        "     - Routed area (um2)",
-        "     - Utilisation now",
+        "     - Routed area of %s (um2)" % args.release,
+        "     - Outline of %s (um)" % args.release,
+        "     - Utilisation there",
         "     - Target",
-        "     - Outline now (um)",
-        "     - Outline at the target (um)",
-        "     - Area at the target (um2)",
+        "     - Derived outline (um)",
+        "     - Utilisation there",
+        "     - Die area (um2)",
     ]
-    for name, area, core, old, new, target in rows:
-        now = 100.0 * area / (core[0] * core[1])
+    for level in ("rxq_slice", "rxq_alloc"):
+        old = outlines[level]
+        new = derived[level]
+        old_core = (old[0] - 2 * inset_x) * (old[1] - 2 * inset_y)
         new_core = (new[0] - 2 * inset_x) * (new[1] - 2 * inset_y)
         lines += [
-            "   * - %s" % name,
-            "     - %.0f" % area,
-            "     - %.1f%%" % now,
-            "     - %.0f%% (%.1f%% at the target outline)" % (target, 100.0 * area / new_core),
+            "   * - ``%s``" % level,
+            "     - %.1f" % used[level],
             "     - %.3f x %.3f" % old,
+            "     - %.1f%%" % (100.0 * used[level] / old_core),
+            "     - %.0f%%" % UTILISATION[level],
             "     - %.3f x %.3f" % new,
-            "     - %.0f" % (new[0] * new[1]),
+            "     - %.1f%%" % (100.0 * used[level] / new_core),
+            "     - %.1f" % (new[0] * new[1]),
         ]
-    lines += [
-        "   * - ``rxq``",
-        "     - ",
-        "     - ",
-        "     - ",
-        "     - %.3f x %.3f (%.2f:1)" % (die_width, die_height, die_width / die_height),
-        "     - %.3f x %.3f (%.2f:1)" % (new_die_width, new_die_height, new_die_width / new_die_height),
-        "     - %.0f" % (new_die_width * new_die_height),
-        "",
-    ]
+    lines.append("")
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
-    for line in lines:
-        if line.startswith("     - ") or line.startswith("   * - "):
-            print(line.strip())
-    print("outline: die %.3f x %.3f um, %.0f um2, written to %s" % (new_die_width, new_die_height,
-                                                                   new_die_width * new_die_height, args.out))
+    for level in ("rxq_slice", "rxq_alloc"):
+        print("%s: %.1f um2 routed, outline %.3f x %.3f um" % ((level, used[level]) + derived[level]))
+    for fault in faults:
+        print("FAIL: %s" % fault)
+    if faults:
+        return 1
+    print("outline: geometry holds the derived outlines, table written to %s" % args.out)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -5,12 +5,15 @@
 # of every level line up and the joint nets run straight. Heights are whole
 # rows of 0.27 um.
 namespace eval geometry {
-  # Partition outlines at RTL freeze, sized from the routed cell area at
-  # 54 % for the slice and 50 % for the allocator (make outline).
-  variable slice_width  62.640
+  # Partition outlines of release 1.1, derived from release 1.0's routed
+  # cell area at 54 % for the slice and 50 % for the allocator (make
+  # outline). The slice keeps the height of its SRAM column and narrows;
+  # the allocator keeps its width, which the top's core pins above it fix,
+  # and grows shorter.
+  variable slice_width  56.592
   variable slice_height 147.960
   variable alloc_width  289.872
-  variable alloc_height 88.290
+  variable alloc_height 80.460
 
   # The slice's SRAM column with its halo, kept free of slice pins because
   # the SRAMs block M1 to M4 right up to the core's edge.
@@ -20,13 +23,12 @@ namespace eval geometry {
   variable part_inset_x 0.432
   variable part_inset_y 0.540
 
-  # top plan, west to east and south to north
-  variable south_channel 10.260
-  # Channels between slices are wide enough for rows of 7 um, which hold
-  # the buffers of the allocator's scan and clock nets on their way north.
-  variable slice_channel 9.072
-  variable joint 6.210
+  # Top outline, fixed since RTL freeze, 1.40:1. The reduced outline is
+  # 95 % of its width, snapped down to the 0.432 um grid.
+  variable die_width  357.696
+  variable die_height 255.960
 
+  # top plan, south to north and west to east
   # North gap: rows for a port buffer (BUFx2, 0.27 um wide) on each of the
   # 2,176 core pins, which stand 8.4 to the micron along the allocator's
   # 260.5 um. They fill 2.3 rows, so six rows leave the placer under 40 %
@@ -36,16 +38,23 @@ namespace eval geometry {
   variable north_rows 6
   variable north_margin 0.540
   variable north_gap [expr {$north_halo + 0.27 * $north_rows + $north_margin}]
+  # The allocator stands under the north gap, where release 1.0 put its
+  # north edge, so the core pins above it stay.
   variable alloc_x 25.488
-  variable slice_x0 31.536
-  variable slice_y $south_channel
-  variable alloc_y [expr {$slice_y + $slice_height + $joint}]
-
-  # Top outline, 1.40:1. The reduced outline is 95 % of its width, snapped
-  # down to the 0.432 um grid. The ring column east of slice 3 ends 1.08 um
-  # short of the east strip that the reduced outline gives up.
-  variable die_width  357.696
-  variable die_height [expr {$alloc_y + $alloc_height + $north_gap}]
+  variable alloc_y [expr {$die_height - $north_gap - $alloc_height}]
+  variable joint 6.210
+  # The slices stand a joint below the allocator. The south channel takes
+  # the height that the shorter allocator leaves: it held release 1.0's
+  # tightest routing (the enqueue bus and the scan nets).
+  variable slice_y [expr {$alloc_y - $joint - $slice_height}]
+  variable south_channel $slice_y
+  # Channels between slices hold rows for the buffers of the allocator's
+  # scan and clock nets on their way north; at most 12 um. The slices stand
+  # centred under the allocator, so the middle channel, where the clock
+  # trunk rises, stays where it was, and the columns west and east of the
+  # slices widen by what the narrower slices leave.
+  variable slice_channel 11.664
+  variable slice_x0 [expr {$alloc_x + ($alloc_width - 4 * $slice_width - 3 * $slice_channel) / 2}]
   variable reduced_width [format %.3f [expr {floor(0.95 * $die_width / 0.432) * 0.432}]]
 
   # The reduced outline keeps the origin and loses the east strip.
