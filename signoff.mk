@@ -175,12 +175,22 @@ $(call results_of,rxq)/rxq.lef: $(call results_of,rxq)/6_final.odb $(FLOW_DIR)/c
 views-rxq: $(call results_of,rxq)/rxq.lef
 
 # Hand off the top in the outline that TOP_OUTLINE names: the GDS with the
-# partitions merged, its views, its pin file and its constraints.
+# partitions merged, the routed database that its sign-off run judged, its
+# views, its pin file and its constraints. The pin file must match the
+# outline's released one, or the hand-off stops. The copied DEF is held to
+# the checksum in the run's report, because the layout may have been
+# rewritten since the run. The ODB has no checksum there and is written by
+# the same final step as the DEF.
 hand-off-top:
 	$(call signoff_current,rxq)
 	$(MAKE) --no-print-directory views-rxq pin-file
 	$(call hand_off_copy,rxq,$(HAND_OFF)/$(TOP_OUTLINE))
 	cp $(call results_of,rxq)/6_final.gds $(HAND_OFF)/$(TOP_OUTLINE)/rxq.gds
+	cp $(call results_of,rxq)/6_final.odb $(HAND_OFF)/$(TOP_OUTLINE)/rxq.odb
+	cp $(call results_of,rxq)/6_final.def $(HAND_OFF)/$(TOP_OUTLINE)/rxq.def
+	@grep -q "$(TOP_OUTLINE)/6_final.def\": *\"$$(sha256sum < $(HAND_OFF)/$(TOP_OUTLINE)/rxq.def | cut -c1-64)\"" \
+	    $(call signoff_run,rxq)/report.json || \
+	  { echo "FAIL: $(HAND_OFF)/$(TOP_OUTLINE)/rxq.def is not the layout that $(call signoff_run,rxq) judged"; exit 1; }
 	$(call hand_off_sdc,rxq,$(HAND_OFF)/$(TOP_OUTLINE))
 
 $(addprefix hand-off-,rxq_slice rxq_alloc): hand-off-%:

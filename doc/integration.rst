@@ -283,10 +283,29 @@ to east, or south to north).
      - ``north``, ``east``, ``south`` or ``west``, or ``area`` for a supply
        strap on M9 over the die
 
-``make pin-files`` writes both files and compares them. It fails when a
-north, south or west pin or a supply strap differs between the outlines in
-any column, when a north or south pin reaches into the strip, and when the
-east pins are not in the same order from south to north.
+The top's pins stay where release 1.0 placed them. The pin files of that
+release are kept in the repository as ``flow/rxq/pins_base.csv`` and
+``flow/rxq/pins_reduced.csv``, and the top's layout flow places its pins
+from them. Each carries one more comment line above the die line, naming
+the commit that it was generated from.
+
+``make pin-files`` writes both files and compares each with the released
+file of its outline. Any difference fails, and each one is listed: a pin
+that is missing or added, a change of direction, layer, ``x_um``, ``y_um``,
+``width_um``, ``length_um`` or ``edge`` in any of its shapes, or a change of
+the die. Coordinates are compared exactly, as decimal numbers, so a shape
+that moved by half a database unit (0.0005 um) fails as well. To compare a
+pin file yourself, run:
+
+.. code-block:: console
+
+   $ python3 scripts/pin_compare.py --released flow/rxq/pins_base.csv build/hand-off/base/rxq_pins.csv
+
+The comparison ends with a ``PASS`` line that counts the pins and shapes
+when the files match. ``make pin-files`` then compares the two outlines. It
+fails when a north, south or west pin or a supply strap differs between the
+outlines in any column, when a north or south pin reaches into the strip,
+and when the east pins are not in the same order from south to north.
 
 Outlines
 --------
@@ -392,8 +411,10 @@ Hand-off
 ``make hand-off`` builds every view below from a clean checkout into
 ``build/hand-off``. It runs each level's sign-off first unless a whole run
 of the present layout is there, because every netlist and SPEF that it
-hands off is the one that sign-off judged. ``manifest.txt`` in that folder
-gives each level's sign-off verdict and a checksum of every file.
+hands off is the one that sign-off judged. It compares the pin files as
+``make pin-files`` does (see Pin files) and stops when either differs from
+its release. ``manifest.txt`` in that folder gives each level's sign-off
+verdict and a checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +427,9 @@ gives each level's sign-off verdict and a checksum of every file.
    * - ``rxq.gds``
      - the top, with both partitions merged in. The SRAM has no layout in
        the PDK, so its cell is left empty
+   * - ``rxq.odb``, ``rxq.def``
+     - the top's final routed layout, the one that its sign-off run judged,
+       as the router's database and as DEF
    * - ``rxq.lef``
      - the top's abstract
    * - ``rxq_slow.lib``, ``rxq_typical.lib``, ``rxq_fast.lib``

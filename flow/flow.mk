@@ -41,10 +41,11 @@ endef
 # Settings of the floorplan and of the placement. A change to the first
 # starts the level again from its netlist, one to the second from its
 # floorplan.
-floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/*.csv) \
   $(addprefix $(FLOW_DIR)/common/,geometry.tcl joint.tcl scan_swap.tcl tapcell.tcl partition_grid.tcl floorplan_done.tcl)
 placement_settings = $(addprefix $(FLOW_DIR)/common/,global_place_done.tcl port_registers.tcl scan_stitch.tcl placement_repair.tcl placement_finish.tcl)
-clock_settings = $(addprefix $(FLOW_DIR)/common/,wire_rc.tcl clock_tree.tcl clock_repair.tcl hold_pads.tcl stage_figures.tcl)
+clock_settings = $(addprefix $(FLOW_DIR)/common/,wire_rc.tcl clock_tree.tcl clock_repair.tcl hold_pads.tcl stage_figures.tcl) \
+  $(wildcard $(FLOW_DIR)/$(1)/clock_aim.mk)
 routing_settings = $(FLOW_DIR)/common/global_route_done.tcl
 finish_settings = $(FLOW_DIR)/common/final_figures.tcl $(wildcard $(FLOW_DIR)/rxq/upper_layers.tcl)
 

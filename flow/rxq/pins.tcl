@@ -1,103 +1,63 @@
 # Top pins
 
-source $::env(FLOW_DIR)/common/geometry.tcl
+# Every top pin stands where release 1.0 put it, so that nothing changes for
+# the neighbours: each outline's pins are read from its pin file of release
+# 1.0 (pins_base.csv, pins_reduced.csv). There, each core pin stands straight
+# above the allocator pin that it feeds, each partition's scan chains lie
+# under the partition, the clock, reset and scan enable under the
+# allocator's pins in the middle channel, the ingress pins along the west
+# edge beside the steering column and the ring pins in their order on the
+# east edge. The supply pins of the mesh are the power grid's and are not
+# placed here.
 
 set block [ord::get_db_block]
 set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 
-# Centre x and layer of a partition pin, from the placed instance.
-proc partition_pin {inst_name pin_name} {
-  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
-  set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $layer]
+set outline [expr {[info exists ::env(TOP_OUTLINE)] ? $::env(TOP_OUTLINE) : "base"}]
+set path $::env(FLOW_DIR)/rxq/pins_$outline.csv
+if {![file exists $path]} {
+  utl::error FLW 990 "no pin file $path for the $outline outline"
 }
+set channel [open $path]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
 
-# Stand each core pin straight above the allocator pin that it feeds.
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match core_* $name]} {
-    lassign [partition_pin u_alloc $name] x layer
-    place_pin -pin_name $name -layer $layer -location [list $x $height] -force_to_die_boundary
-  }
-}
-
-# Put each scan chain of a partition under its partition pins, and the
-# clock, reset and scan enable under the allocator's, in the middle channel.
-# Slice s holds chains 4s to 4s+3, the allocator the next ones, and the
-# top's own chains, numbered in SCAN_CHAINS, come last.
-proc partition_chains {inst_name} {
-  set count 0
-  while {[[[ord::get_db_block] findInst $inst_name] findITerm "scan_in\[$count\]"] ne "NULL"} {
-    incr count
-  }
-  return $count
-}
-
-set chain 0
-foreach inst_name {u_slice0 u_slice1 u_slice2 u_slice3 u_alloc} {
-  for {set k 0} {$k < [partition_chains $inst_name]} {incr k} {
-    foreach dir {in out} {
-      lassign [partition_pin $inst_name "scan_$dir\[$k\]"] x layer
-      place_pin -pin_name "scan_$dir\[$chain\]" -layer $layer -location [list $x 0] -force_to_die_boundary
+set placed 0
+set header ""
+foreach line $lines {
+  if {[string match "#*" $line]} {
+    if {[regexp {die\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      if {abs($x1 - $width) > 0.0005 || abs($y1 - $height) > 0.0005} {
+        utl::error FLW 991 "pin file $path is for a die of $x1 x $y1 um, not $width x $height um"
+      }
     }
-    incr chain
+    continue
   }
-}
-foreach name {clk rst_n scan_en} {
-  lassign [partition_pin u_alloc $name] x layer
-  place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
-}
-
-# Put the top's own chains under its columns. The stitch gives the chains
-# of a domain to its stripes west to east, and most of the top's clk flops
-# (the steering table and the CSR counters) sit in the east column, so the
-# first clk chain starts under the steering logic and the others, with the
-# ring chain, under the east column, short of the strip.
-set clock_chains [dict get $::env(SCAN_CHAINS) clk]
-set x 2.0
-foreach dir {in out} {
-  place_pin -pin_name "scan_$dir\[[lindex $clock_chains 0]\]" -layer M3 -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + 2.0}]
-}
-set x [expr {$geometry::reduced_width - 24.0}]
-foreach chain [concat [lrange $clock_chains 1 end] [dict get $::env(SCAN_CHAINS) ring_clk]] {
-  foreach dir {in out} {
-    place_pin -pin_name "scan_$dir\[$chain\]" -layer M3 -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + 2.0}]
+  if {$header eq ""} {
+    set header [split $line ,]
+    if {$header ne {pin direction layer x_um y_um width_um length_um edge}} {
+      utl::error FLW 992 "pin file $path has the columns $header"
+    }
+    continue
   }
+  lassign [split $line ,] name direction layer x y pin_width length edge
+  switch $edge {
+    north { set location [list $x $height] }
+    south { set location [list $x 0] }
+    west  { set location [list 0 $y] }
+    east  { set location [list $width $y] }
+    area  { continue }
+    default { utl::error FLW 993 "pin $name in $path is on no edge: $edge" }
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 994 "pin $name of $path is not a port of the top"
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  incr placed
 }
-
-# Spread the ingress pins along the west edge beside the steering column.
-set west [list rx_valid rx_ready]
-for {set b 0} {$b < 64} {incr b} {
-  lappend west "rx_data\[$b\]"
+set ports [llength [lsearch -all -inline -not -regexp [lmap b [$block getBTerms] {$b getName}] {^(VDD|VSS)$}]]
+if {$placed != $ports} {
+  utl::error FLW 995 "placed $placed pins from $path, but the top has $ports signal ports"
 }
-set bottom [expr {$geometry::slice_y + 2.0}]
-set pitch [expr {($geometry::slice_height - 4.0) / ([llength $west] - 1)}]
-set i 0
-foreach name $west {
-  place_pin -pin_name $name -layer M4 -location [list 0 [expr {$bottom + $i * $pitch}]] -force_to_die_boundary
-  incr i
-}
-
-# Keep the ring pins in this order on the east edge. In the reduced outline
-# they move west with the edge and keep their heights.
-set east [list ring_clk ring_rst_n ring_in_valid ring_in_ready]
-for {set b 0} {$b < 56} {incr b} {
-  lappend east "ring_in_data\[$b\]"
-}
-lappend east ring_out_valid ring_out_ready
-for {set b 0} {$b < 56} {incr b} {
-  lappend east "ring_out_data\[$b\]"
-}
-for {set b 0} {$b < 6} {incr b} {
-  lappend east "ring_node_id\[$b\]"
-}
-set pitch [expr {($geometry::slice_height - 4.0) / ([llength $east] - 1)}]
-set i 0
-foreach name $east {
-  place_pin -pin_name $name -layer M4 -location [list $width [expr {$bottom + $i * $pitch}]] -force_to_die_boundary
-  incr i
-}
+utl::info FLW 996 "placed $placed pins from $path"
