@@ -37,11 +37,15 @@ vt-share:
 	  VT_SHARE_ARGS="$(foreach level,$(SCRIPTS_LEVELS),-level $(level) $(call database_of,$(level))) $(partition_lefs)" \
 	  $(SCRIPTS_EXE) scripts/vt_share.tcl 2>&1 | tee $(SCRIPTS_OUT)/vt_share.log
 
-# Outline at the utilisation targets, from the routed partitions, for the
-# plan's section on the outline at RTL freeze
+# Partition outlines at the utilisation targets, derived from the routed
+# partitions of a release (OUTLINE_PNR, a layout folder of its build), for
+# the plan's section on the partition outlines. The script fails when the
+# geometry does not hold the outlines it derives.
+OUTLINE_PNR ?= $(SCRIPTS_PNR)
+OUTLINE_RELEASE ?= release 1.0
 .PHONY: outline
 outline:
-	python3 scripts/outline.py --pnr $(SCRIPTS_PNR) --flow flow --out doc/outline_table.rst
+	python3 scripts/outline.py --pnr $(OUTLINE_PNR) --release "$(OUTLINE_RELEASE)" --flow flow --out doc/outline_table.rst
 
 # Leakage at SS and TT of each level, from the activity file in
 # LEAKAGE_ACTIVITY_<level> if one is given
@@ -286,6 +290,58 @@ case_expect_pin-compare-east-order := FAIL: east pins change order at position 1
 case_command_pin-compare-strip := python3 scripts/pin_compare.py tests/cases/pins/base_strip.csv tests/cases/pins/reduced_strip.csv
 case_expect_pin-compare-strip := FAIL: north pin core_data\[2046\] lies in the strip in the base outline
 
+# A built pin file against its release, with a north pin one M3 track east
+# and a west pin on M6. Both cases run the same comparison, one for each
+# difference that it must list.
+SCRIPT_CASES += pin-released-moved pin-released-layer
+
+case_command_pin-released-moved := python3 scripts/pin_compare.py --released tests/cases/pins/released_base.csv \
+  tests/cases/pins/base_changed.csv
+case_expect_pin-released-moved := FAIL: pin core_data\[2047\] x_um is 314.937, released 314.901
+
+case_command_pin-released-layer := $(case_command_pin-released-moved)
+case_expect_pin-released-layer := FAIL: pin rx_ready layer is M6, released M4
+
+# Five worst setup and hold paths of every configuration's sign-off run,
+# from the runs in WORST_PATHS_SIGNOFF. A table is kept only when every
+# report of the run was read.
+WORST_PATHS_CONFIGS := rxq_slice rxq_alloc rxq rxq_reduced
+WORST_PATHS_SIGNOFF ?= $(or $(BUILD),build)/signoff
+WORST_PATHS_OUT     ?= runs/release
+
+.PHONY: worst-paths $(addprefix worst-paths-,$(WORST_PATHS_CONFIGS))
+worst-paths: $(addprefix worst-paths-,$(WORST_PATHS_CONFIGS))
+
+$(addprefix worst-paths-,$(WORST_PATHS_CONFIGS)): worst-paths-%:
+	@mkdir -p $(WORST_PATHS_OUT)
+	@echo "worst paths of $* from $(WORST_PATHS_SIGNOFF)/$*"
+	@python3 scripts/worst_paths.py --config $* $(WORST_PATHS_SIGNOFF)/$* > $(WORST_PATHS_OUT)/$*_paths.txt.new || \
+	  { cat $(WORST_PATHS_OUT)/$*_paths.txt.new; rm -f $(WORST_PATHS_OUT)/$*_paths.txt.new; exit 1; }
+	@mv $(WORST_PATHS_OUT)/$*_paths.txt.new $(WORST_PATHS_OUT)/$*_paths.txt
+	@cat $(WORST_PATHS_OUT)/$*_paths.txt
+
+# Worst paths cases: a garbled slack line and a missing corner must fail,
+# and a small run with fewer than five paths in each corner must give the
+# expected table.
+SCRIPT_CASES += paths-garbled-slack paths-missing-report
+
+case_command_paths-garbled-slack := python3 scripts/worst_paths.py --config garbled_slack --modes func --corners SS,FF \
+  tests/cases/paths/garbled_slack
+case_expect_paths-garbled-slack := FAIL: tests/cases/paths/garbled_slack/timing/func/FF/setup.rpt:[0-9]*: slack line not understood
+
+case_command_paths-missing-report := python3 scripts/worst_paths.py --config garbled_slack --modes func --corners SS,TT \
+  tests/cases/paths/garbled_slack
+case_expect_paths-missing-report := FAIL: tests/cases/paths/garbled_slack/timing/func/TT/setup.rpt not found
+
+.PHONY: paths-cases-good
+script-cases: paths-cases-good
+paths-cases-good:
+	@mkdir -p $(SCRIPTS_OUT)/cases
+	@echo "case worst paths of a small run: expecting a pass"
+	python3 scripts/worst_paths.py --config small --modes func,shift --corners SS,FF tests/cases/paths/small \
+	  > $(SCRIPTS_OUT)/cases/paths_small.txt
+	diff tests/cases/paths/small_paths.txt $(SCRIPTS_OUT)/cases/paths_small.txt
+
 # Run the same scripts on good inputs, which must pass.
 .PHONY: pin-cases-good
 script-cases: pin-cases-good
@@ -295,6 +351,7 @@ pin-cases-good:
 	python3 scripts/pin_file.py --def tests/cases/pins/small.def --lef tests/cases/pins/small.lef \
 	  --outline small --out $(SCRIPTS_OUT)/cases/small_pins.csv
 	python3 scripts/pin_compare.py tests/cases/pins/base.csv tests/cases/pins/reduced.csv
+	python3 scripts/pin_compare.py --released tests/cases/pins/released_base.csv tests/cases/pins/base.csv
 
 .PHONY: script-cases $(addprefix case-,$(SCRIPT_CASES))
 script-cases: $(addprefix case-,$(SCRIPT_CASES))
@@ -317,16 +374,20 @@ bumps:
 	  --height $$(tclsh flow/common/geometry.tcl rxq core | cut -d' ' -f4) > signoff/rxq_bumps.toml
 
 # Pin file of the top in TOP_OUTLINE, from its routed layout, held to the
-# abstract that the hand-off writes beside it
+# abstract that the hand-off writes beside it and to the outline's released
+# pin file, which the top's flow places its pins from
 HAND_OFF ?= $(or $(BUILD),build)/hand-off
+RELEASED_PINS = flow/rxq/pins_$(TOP_OUTLINE).csv
 
 .PHONY: pin-file pin-files
 pin-file: $(call results_of,rxq)/rxq.lef
 	python3 scripts/pin_file.py --def $(call results_of,rxq)/6_final.def --lef $(call results_of,rxq)/rxq.lef \
 	  --outline $(TOP_OUTLINE) --out $(HAND_OFF)/$(TOP_OUTLINE)/rxq_pins.csv
+	python3 scripts/pin_compare.py --released $(RELEASED_PINS) $(HAND_OFF)/$(TOP_OUTLINE)/rxq_pins.csv
 
 # Write both outlines' pin files and hold the reduced one to the base.
 pin-files:
 	$(MAKE) --no-print-directory TOP_OUTLINE=base pin-file
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced pin-file
 	python3 scripts/pin_compare.py $(HAND_OFF)/base/rxq_pins.csv $(HAND_OFF)/reduced/rxq_pins.csv
+
