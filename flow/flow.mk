@@ -251,3 +251,10 @@ eco-vt-$(1):
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_vt_rules,$(level))))
+
+# Where the partitions' registers stand against the top's on the routed
+# top of TOP_OUTLINE, in the layout's timer, for the clock aims
+.PHONY: clock-offsets
+clock-offsets:
+	$(call run_flow,rxq,run RUN_SCRIPT=$(FLOW_DIR)/rxq/clock_offsets.tcl RUN_LOG_NAME_STEM=clock_offsets)
+	grep 'FLW-097[78]' $(PNR_DIR)/rxq/logs/asap7/rxq/$(TOP_OUTLINE)/clock_offsets.log

@@ -26,7 +26,7 @@ utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps (slow corn
 # the aim, and taken out again where every size would overshoot. The
 # routed layout is timed again after detailed routing.
 set db [ord::get_db]
-set delay_cells [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {$db findMaster ${name}_ASAP7_75t_L}]
+set ::delay_cells [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {$db findMaster ${name}_ASAP7_75t_L}]
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rxq_slice"} {
@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach inst [lsort $slices] {
+# Delay a partition's clock pin toward the aim that the command gives.
+proc add_delay_buffers {inst aim} {
+  set block [ord::get_db_block]
   set pin $inst/clk
   set iterm [[$block findInst $inst] findITerm clk]
   set box [$iterm getBBox]
@@ -43,10 +45,10 @@ foreach inst [lsort $slices] {
   set middle [register_middle $inst]
   set start $middle
   set buffers 0
-  while {[slice_aim $inst $allocator] - $middle > 0 && $buffers < 4} {
+  while {[{*}$aim] - $middle > 0 && $buffers < 4} {
     set input [$iterm getNet]
     global_route -start_incremental
-    insert_buffer -buffer_cell [[lindex $delay_cells 0] getName] -load_pins [get_pins $pin] -location [list $x $y] \
+    insert_buffer -buffer_cell [[lindex $::delay_cells 0] getName] -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay_net
     set output [$iterm getNet]
     foreach other [$output getITerms] {
@@ -57,9 +59,9 @@ foreach inst [lsort $slices] {
     global_route -end_incremental
 
     # Size the buffer to land nearest the aim without passing it.
-    set target [slice_aim $inst $allocator]
+    set target [{*}$aim]
     set best ""
-    foreach master $delay_cells {
+    foreach master $::delay_cells {
       $buffer swapMaster $master
       estimate_parasitics -global_routing
       set value [register_middle $inst]
@@ -84,12 +86,24 @@ foreach inst [lsort $slices] {
     estimate_parasitics -global_routing
     set middle [register_middle $inst]
   }
-  utl::info FLW 975 "$inst registers from [format %.1f $start] to [format %.1f $middle] ps with $buffers delay buffers, [format %+.1f [expr {$middle - [slice_aim $inst $allocator]}]] ps from the aim"
+  utl::info FLW 975 "$inst registers from [format %.1f $start] to [format %.1f $middle] ps with $buffers delay buffers, [format %+.1f [expr {$middle - [{*}$aim]}]] ps from the aim"
+}
+
+# Bring the allocator to its aim first, when it has one, then each slice
+# to the allocator.
+set top [expr {$::alloc_allowance eq "" ? "" : [top_register_middle]}]
+if {$top ne ""} {
+  utl::info FLW 984 "top registers at [format %.1f $top] ps, allocator aimed [format %+.1f $::alloc_allowance] ps from them"
+  add_delay_buffers u_alloc [list alloc_aim $top]
+  set allocator [register_middle u_alloc]
+}
+foreach inst [lsort $slices] {
+  add_delay_buffers $inst [list slice_aim $inst $allocator]
 }
 
 # Size the branch gates and the allocator's driver, timed on the global
 # route.
 set ::clock_wires global
-set allocator [balance_partitions [lsort $slices]]
+set allocator [balance_partitions [lsort $slices] $top]
 
 source $::env(FLOW_DIR)/common/clock_repair.tcl

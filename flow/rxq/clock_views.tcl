@@ -66,26 +66,72 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
   dict set ::partition_views $cell $text
 }
 
-# Aim each slice's registers against the allocator's, by the outline
-# (SLICE_CLOCK_AIM). The registers that talk across the joint are not the
-# middle of the slice's tree, which is 43 ps wide at SS: its occupancy
-# outputs sit near the late end. On the base outline, with the middles
-# level, the widest pair in flat timing was 33.7 ps, and the pairs are
-# narrowest with a slice's middle 6 to 10 ps ahead. Flat timing also reads
-# each delay buffer at a slice's pin about 6 ps slower than the layout's
-# timer does.
-set ::slice_allowance $::env(SLICE_CLOCK_AIM)
+# Aim each slice's registers against the allocator's (SLICE_CLOCK_AIM, ps
+# by slice, from flow/rxq/clock_aim.mk). The registers that talk across the
+# joint are not the middle of either tree, and the layout's timer reads the
+# partitions' clock pins with errors of its own, so the aims are derived
+# from flat timing of the register pairs across the joint of a built
+# layout (scripts/clock_aim.py). Flat timing also reads each delay buffer
+# at a slice's pin about 6 ps slower than the layout's timer does.
+set ::slice_allowance {}
+foreach {slice aim} $::env(SLICE_CLOCK_AIM) {
+  dict set ::slice_allowance $slice $aim
+}
 set ::delay_buffer_allowance 6.0
 
-# Aim for a slice's registers, from the allocator's.
-proc slice_aim {slice allocator} {
+# Aim of the allocator's registers against the middle of the top's own
+# (ALLOC_CLOCK_AIM, ps), which sets where the partitions stand in the
+# top's tree, so that the skew across the hierarchy stays small. Empty
+# leaves the allocator where the tree builder put it.
+set ::alloc_allowance [expr {[info exists ::env(ALLOC_CLOCK_AIM)] ? [string trim $::env(ALLOC_CLOCK_AIM)] : ""}]
+
+# Delay buffers at a partition's pin.
+proc delay_buffers {name} {
   set buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${slice}_clock_delay* [$inst getName]]} {
+    if {[string match ${name}_clock_delay* [$inst getName]]} {
       incr buffers
     }
   }
-  return [expr {$allocator + $::slice_allowance - $buffers * $::delay_buffer_allowance}]
+  return $buffers
+}
+
+# Middle arrival of the top's own clk registers, clock gates, SRAMs and
+# partitions left out, as flat timing counts them.
+proc top_register_middle {} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set sum [expr {$sum + [slow_arrival [get_full_name $pin]]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 969 "no register of the top on clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Aim for the allocator's registers, from the top's, or empty.
+proc alloc_aim {top} {
+  if {$::alloc_allowance eq "" || $top eq ""} {
+    return ""
+  }
+  return [expr {$top + $::alloc_allowance - [delay_buffers u_alloc] * $::delay_buffer_allowance}]
+}
+
+# Aim for a slice's registers, from the allocator's.
+proc slice_aim {slice allocator} {
+  if {![dict exists $::slice_allowance $slice]} {
+    utl::error FLW 970 "SLICE_CLOCK_AIM gives no aim for $slice"
+  }
+  set buffers [expr {[delay_buffers $slice] - [delay_buffers u_alloc]}]
+  return [expr {$allocator + [dict get $::slice_allowance $slice] - $buffers * $::delay_buffer_allowance}]
 }
 
 # Registers' middle arrival behind a partition's clock pin.
@@ -158,9 +204,10 @@ proc size_branch_gate {slice allocator} {
 
 # Size the slices' branch gates, which reach only a few picoseconds, for
 # each size of the buffer that drives the allocator's pin, since the tree
-# leaves the slices up to 10 ps apart, and keep the driver whose gates
-# leave the worst slice nearest its aim. Return the allocator's registers.
-proc balance_partitions {slices} {
+# leaves the slices up to 10 ps apart, and keep the driver that leaves the
+# worst slice, and the allocator when it has an aim, nearest the aim.
+# Return the allocator's registers.
+proc balance_partitions {slices {top ""}} {
   set driver [pin_driver u_alloc BUF*]
   set masters [expr {$driver eq "" ? {{}} : $::driver_cells}]
   set best ""
@@ -170,7 +217,8 @@ proc balance_partitions {slices} {
       swap_clock_cell $driver $master
     }
     set allocator [register_middle u_alloc]
-    set worst 0.0
+    set aim [alloc_aim $top]
+    set worst [expr {$aim eq "" ? 0.0 : abs($allocator - $aim)}]
     foreach slice $slices {
       set worst [expr {max($worst, abs([size_branch_gate $slice $allocator] - [slice_aim $slice $allocator]))}]
     }
@@ -184,7 +232,8 @@ proc balance_partitions {slices} {
     utl::info FLW 980 "allocator's pin driven by [[$driver getMaster] getName]"
   }
   set allocator [register_middle u_alloc]
-  utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps"
+  set aim [alloc_aim $top]
+  utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps[expr {$aim eq "" ? "" : ", [format %+.1f [expr {$allocator - $aim}]] ps from the aim"}]"
   foreach slice $slices {
     set middle [size_branch_gate $slice $allocator]
     set gate [pin_driver $slice *]
@@ -256,3 +305,16 @@ proc clock_tree_to_lvt {} {
   }
   utl::info FLW 984 "clock trees in LVT, [llength $swapped] cells swapped[expr {[llength $swapped] ? ": [join $swapped {, }]" : ""}]"
 }
+
+# Report where the partitions' registers stand against the top's and
+# against their aims, for the aim derivation (scripts/clock_aim.py).
+proc report_clock_offsets {} {
+  set top [top_register_middle]
+  set allocator [register_middle u_alloc]
+  utl::info FLW 977 "top registers at [format %.1f $top] ps, allocator registers at [format %.1f $allocator] ps, [format %+.1f [expr {$allocator - $top}]] ps from the top's, [delay_buffers u_alloc] delay buffers"
+  foreach inst [lsort [lmap i [[ord::get_db_block] getInsts] {expr {[[$i getMaster] getName] eq "rxq_slice" ? [$i getName] : [continue]}}]] {
+    set middle [register_middle $inst]
+    utl::info FLW 978 "$inst registers at [format %.1f $middle] ps, [format %+.1f [expr {$middle - [slice_aim $inst $allocator]}]] ps from the aim, [delay_buffers $inst] delay buffers"
+  }
+}
+

@@ -70,20 +70,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(SDC_FILE)
 export PARTITION_SLOW_VIEWS   = $(SLOW_VIEWS)
 export POST_CTS_TCL           = $(FLOW_DIR)/rxq/clock_balance.tcl
-# Aim of each slice's registers against the allocator's, in the layout's
-# timer (ps, negative is earlier). The layout's timer reads the partitions'
-# clock pins with errors of its own (the views' register mean, the top's
-# extraction, the allocator's pin load), so the aim is set where flat
-# timing of the routed block finds the pairs across the joint narrowest.
-# On the base outline that is 8 ps ahead. On the reduced outline the
-# allocator's driver stands at its pin, the errors no longer cancel, and
-# flat timing of its first layout found the slices 8 to 16 ps too early
-# against the allocator, so its aim is 11 ps later (runs/skew_closure.rst).
-ifeq ($(TOP_OUTLINE),reduced)
-export SLICE_CLOCK_AIM        = 3.0
-else
-export SLICE_CLOCK_AIM        = -8.0
-endif
+# Aims of each slice's registers against the allocator's, and of the
+# allocator's against the top's own registers, in the layout's timer (ps,
+# negative is earlier), by outline. They are derived from flat timing of a
+# built top, the register pairs across the joint and the registers' middles
+# (make clock-aim, runs/skew_closure.rst).
+include $(FLOW_DIR)/rxq/clock_aim.mk
+export SLICE_CLOCK_AIM        = $(SLICE_CLOCK_AIM_$(TOP_OUTLINE))
+export ALLOC_CLOCK_AIM        = $(ALLOC_CLOCK_AIM_$(TOP_OUTLINE))
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 
