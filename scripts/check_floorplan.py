@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import subprocess
@@ -121,6 +122,12 @@ def chain_plan(flow):
 OPEN_ITEMS = []
 
 
+def east_strip(width):
+    """West edge of the east strip: 95% of the die width, snapped down to
+    the 0.432 um grid, as the reduced outline's edge."""
+    return math.floor(0.95 * width / 0.432 + 1e-9) * 0.432
+
+
 def pending_reason(key):
     """Reason of a row of signoff/pending, which lists a miss that stands."""
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
@@ -185,7 +192,7 @@ def check_level(level, layout, sizes, flow, faults, routed):
 
     # partitions and keep-outs of the top
     if level == "rxq":
-        reduced = 0.95 * geometry(flow, "rxq", "die")[2]
+        reduced = east_strip(geometry(flow, "rxq", "die")[2])
         parts = {n: c for n, c in layout.components.items() if c[0] in ("rxq_slice", "rxq_alloc")}
         if sorted(parts) != ["u_alloc", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]:
             fault("partitions found: %s" % ", ".join(sorted(parts)))
@@ -336,7 +343,7 @@ def check_settings(flow, faults):
 
     die = geometry(flow, "rxq", "die")
     core = geometry(flow, "rxq", "core")
-    if core[2] > 0.95 * die[2] + 1e-3:
+    if core[2] > east_strip(die[2]) + 1e-3:
         faults.append("rxq: the core reaches into the east strip")
     origins = geometry(flow, "origins", "")
     slice_width = geometry(flow, "rxq_slice", "die")[2]

@@ -80,3 +80,17 @@ $(addprefix case-,$(HIERARCHY_CASES)): case-%:
 	  if [ $$status -ne 1 ]; then echo "case $*: check exited $$status, not 1"; exit 1; fi; \
 	  if ! grep -q -E '^$(case_expect_$*)' $(HIERARCHY_OUT)/cases/$*.log; then echo "case $*: expected failure not seen"; exit 1; fi; \
 	  echo "case $*: failed as expected"
+
+# Derive the top's clock aims for TOP_OUTLINE from flat timing of its built
+# layout at SS and from its clock report, and write them into the flow's
+# aim file. The top must be built again from its clock tree after.
+CLOCK_AIM_SOURCE ?= flat timing at SS of the $(TOP_OUTLINE) top of commit $(shell git rev-parse --short HEAD)
+.PHONY: clock-aim
+clock-aim:
+	$(MAKE) --no-print-directory clock-offsets
+	rm -f $(HIERARCHY_OUT)/clock_skew/SS/pairs.tsv $(HIERARCHY_OUT)/clock_skew/SS/arrivals.tsv
+	$(MAKE) --no-print-directory clock-skew-SS || echo "skew at SS is over its limits; the aims follow from it"
+	python3 scripts/clock_aim.py --pairs $(HIERARCHY_OUT)/clock_skew/SS/pairs.tsv \
+	  --arrivals $(HIERARCHY_OUT)/clock_skew/SS/arrivals.tsv \
+	  --offsets $(HIERARCHY_PNR)/rxq/logs/asap7/rxq/$(TOP_OUTLINE)/clock_offsets.log \
+	  --aims flow/rxq/clock_aim.mk --outline $(TOP_OUTLINE) --source "$(CLOCK_AIM_SOURCE)" --write

@@ -273,6 +273,13 @@ case_command_floorplan-slice-bad := python3 scripts/check_floorplan.py --pnr $(S
   --def tests/cases/check_floorplan/slice_bad.def rxq_slice
 case_expect_floorplan-slice-bad := FAIL rxq_slice: chain 1 from scan_in\[1\] reaches no scan flop
 
+# A south pin at x = 339.6 um lies in the east strip, which starts at the
+# reduced outline's edge (339.552 um), west of 95% of the die (339.811 um).
+SCRIPT_CASES += floorplan-top-strip-pin
+case_command_floorplan-top-strip-pin := python3 scripts/check_floorplan.py --pnr $(SCRIPTS_PNR) --flow flow \
+  --def tests/cases/check_floorplan/top_strip_pin.def rxq
+case_expect_floorplan-top-strip-pin := FAIL rxq: pin scan_out\[39\] is in the east strip
+
 # Pin files: a pin on another layer in the abstract than in the layout, a
 # north pin moved, two east pins swapped, and a north pin in the strip
 SCRIPT_CASES += pin-file-wrong-layer pin-compare-moved pin-compare-east-order pin-compare-strip
