@@ -20,10 +20,8 @@ estimate_parasitics -global_routing
 set allocator [register_middle u_alloc]
 utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps (slow corner, middle of early and late)"
 
-# Put each delay buffer just south of the slice's clock pin, in the south
-# channel, and let the later legalisation find it a site. One buffer gives
-# 15 to 30 ps here, so each is sized to the most delay that stays short of
-# the aim, and taken out again where every size would overshoot. The
+# Put each delay buffer just south of the partition's clock pin and let the
+# later legalisation find it a site. One buffer gives 15 to 30 ps here. The
 # routed layout is timed again after detailed routing.
 set db [ord::get_db]
 set ::delay_cells [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {$db findMaster ${name}_ASAP7_75t_L}]
@@ -58,18 +56,20 @@ proc add_delay_buffers {inst aim} {
     }
     global_route -end_incremental
 
-    # Size the buffer to land nearest the aim without passing it.
+    # Size the buffer to land nearest the aim, and take it out again where
+    # the pin stands nearer without it. The branch sizing after trims the
+    # few picoseconds that are left on either side.
     set target [{*}$aim]
     set best ""
     foreach master $::delay_cells {
       $buffer swapMaster $master
       estimate_parasitics -global_routing
       set value [register_middle $inst]
-      if {$value <= $target && ($best eq "" || $value > [lindex $best 1])} {
+      if {$best eq "" || abs($value - $target) < abs([lindex $best 1] - $target)} {
         set best [list $master $value]
       }
     }
-    if {$best eq ""} {
+    if {abs([lindex $best 1] - $target) >= abs($middle - $target)} {
       global_route -start_incremental
       [$buffer findITerm A] disconnect
       $iterm disconnect
