@@ -11,6 +11,7 @@ SLICES = ["u_slice%d" % s for s in range(4)]
 AIM_LINE = re.compile(r"^SLICE_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 ALLOC_LINE = re.compile(r"^ALLOC_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 OFFSET_LINE = re.compile(r"FLW-0977\] top registers at (-?[\d.]+) ps, allocator registers at (-?[\d.]+) ps")
+MISS_LINE = re.compile(r"FLW-0978\] (u_slice\d) registers at (-?[\d.]+) ps, ([-+][\d.]+) ps from the aim")
 
 
 def read_aims(path):
@@ -29,17 +30,24 @@ def read_aims(path):
 
 
 def read_offset(path):
-    """Allocator's registers against the top's in the layout's timer, as the
-    built top's clock report gives them."""
+    """Allocator's registers against the top's, and each slice's miss of its
+    aim, in the layout's timer, as the built top's clock report gives them."""
     found = None
+    misses = {}
     with open(path) as handle:
         for line in handle:
             match = OFFSET_LINE.search(line)
             if match:
                 found = float(match.group(2)) - float(match.group(1))
+                misses = {}
+            match = MISS_LINE.search(line)
+            if match:
+                misses[match.group(1)] = float(match.group(3))
     if found is None:
         raise ValueError("%s has no line with the top's and the allocator's registers (FLW-0977)" % path)
-    return found
+    if sorted(misses) != SLICES:
+        raise ValueError("%s gives the misses of %s, not of every slice (FLW-0978)" % (path, " ".join(sorted(misses)) or "no slice"))
+    return found, misses
 
 
 def read_means(path):
@@ -104,7 +112,7 @@ def main():
     try:
         aims, lines = read_aims(args.aims)
         points, count = read_pairs(args.pairs)
-        built_offset = read_offset(args.offsets)
+        built_offset, misses = read_offset(args.offsets)
         means = read_means(args.arrivals)
     except ValueError as error:
         print("FAIL: %s" % error)
@@ -117,7 +125,9 @@ def main():
     # Centre each slice's pairs: the aim moves by the middle of the window
     derived = {}
     worst = 0.0
-    print("%-9s %8s %8s %8s %10s %8s" % ("slice", "pairs", "window", "shift", "aim built", "aim new"))
+    # A slice stands at its aim plus the miss that the clock report gives,
+    # and moves from there by the middle of its pairs' window
+    print("%-9s %8s %8s %8s %10s %8s %8s" % ("slice", "pairs", "window", "shift", "aim built", "miss", "aim new"))
     for slice_name in SLICES:
         values = points[slice_name]
         if not values:
@@ -126,9 +136,10 @@ def main():
         shift = (max(values) + min(values)) / 2.0
         half = (max(values) - min(values)) / 2.0
         worst = max(worst, half)
-        derived[slice_name] = round(aims[args.outline][slice_name] + shift, 1)
-        print("%-9s %8d %8.1f %+8.1f %+10.1f %+8.1f" % (slice_name, len(values), 2 * half,
-                                                        shift, aims[args.outline][slice_name], derived[slice_name]))
+        derived[slice_name] = round(aims[args.outline][slice_name] + misses[slice_name] + shift, 1)
+        print("%-9s %8d %8.1f %+8.1f %+10.1f %+8.1f %+8.1f" % (slice_name, len(values), 2 * half, shift,
+                                                               aims[args.outline][slice_name], misses[slice_name],
+                                                               derived[slice_name]))
     print("pair skew left at the aims: %.1f ps (half the widest window)" % worst)
 
     # Level the allocator's registers with the top's own in flat timing:
