@@ -286,6 +286,77 @@ not look inside the design.
      - Two edges, given once; a ring response stays in its ring cycle.
      - probed run, ``report_crossings`` (5 to 6 edges, 4 in the twin)
 
+Review of the release 1.1 floorplan
+-----------------------------------
+
+Release 1.1 derives the partitions' outlines again and keeps the top's die
+and pins (Floorplan, Partition outlines of release 1.1), so the changed plan
+was reviewed once more, by a reviewer with no part in it who was given the
+requirements, the plan and the layout scripts. It worked area, pin counts,
+channels, the joint, budgets, the clock and IR against the new outlines and
+the first release 1.1 layouts, and found the faults P1 to P5. It found none
+in the area figures (54.5% and 50.6% routed, both dies within the locked
+goals), the SRAM column, the joint (640 pin pairs coincide), the channels,
+the east strip or the power grids. It did not check IR drop, skew or flat
+timing, which need runs.
+
+.. list-table:: Findings on the release 1.1 floorplan
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - P1
+     - The clock aims are release 1.0's, but both partitions have new
+       trees, the allocator's clock pin moved 7.83 um north and the slices'
+       pins 1.7 to 5.2 um across.
+     - should fix
+     - The aims are derived by script from flat timing of the built top
+       (``make clock-aim``), the slices' from the register pairs across
+       the joint and the allocator's from the top's own registers, and the
+       top is built again with them (Clocks, runs/skew_closure.rst).
+     - ``make clock-skew`` at SS and FF on both outlines, in
+       ``make signoff``
+   * - P2
+     - The plan says the taller south channel relieves release 1.0's
+       tightest routing, but the tightest gcells of the 1.1 tops still lie
+       at the slices' south pins (94% and 95% at y = 17.1 to 19.4 um), and
+       the widened regions hold few cells. One M2 gcell edge at the
+       allocator's clock pin overflows in global routing.
+     - should fix
+     - The plan now says where the tightest routing is and that the wider
+       regions serve as routing room. The overflow is one edge, which
+       detailed routing clears. The steering unit's cells are placed by the
+       placer in both columns, and the table of regions says so.
+     - global route figures in runs/route_top.rst; detailed routing and
+       sign-off ``drc`` and ``routing``
+   * - P3
+     - The plan's north-pin figures (groups of 7.25 um from x = 24 um,
+       232 um, one pin per 106.6 nm) are not those of the pins as placed,
+       and cores 0 and 31 no longer stand over a slice.
+     - should fix
+     - The plan gives the pins as placed (8.996 um groups from 26.6 to
+       314.3 um, spacings by layer) and the longest run inside the
+       allocator (about 36 um).
+     - the hand-off's pin comparison against release 1.0's pin files
+   * - P4
+     - The floorplan check bounds the east strip at 95% of the die
+       (339.811 um), so a pin or cell between 339.552 and 339.811 um passes.
+     - note
+     - The check bounds it at the reduced outline's edge, 339.552 um.
+     - case ``floorplan-top-strip-pin`` (fails as it must)
+   * - P5
+     - The pending rows on utilisation say the outline may not change, and
+       the plan says the SRAMs are stacked with only their halos between
+       them (the gaps are 3.12 um against 2.16 um of halo).
+     - note
+     - The rows are removed with the rebuilt partitions, and the plan gives
+       the gaps.
+     - ``make check-floorplan-routed``, sign-off ``goals``
+
 Bench runs
 ----------
 

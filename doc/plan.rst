@@ -1022,12 +1022,15 @@ heights are whole rows.
    * - SRAMs
      - in each slice, a column of four on its west edge, pins facing east
      - 8.36 x 33.6 um each
-   * - steering
-     - top logic, west column next to the ``rx_`` pins, west of slice 0
+   * - west column
+     - top logic next to the ``rx_`` pins, west of slice 0
      - 38.7 um wide
-   * - ring node and steal counters
-     - top logic, east column next to the ``ring_`` pins, west of the
-       east strip, east of slice 3
+   * - east column
+     - top logic next to the ``ring_`` pins, west of the east strip, east
+       of slice 3: the ring node, the steal counters and, as the placer
+       puts it, most of the steering unit (641 of its 1,035 cells on the
+       base outline, the indirection table among them, against 114
+       west of slice 0)
      - 37.4 um wide
    * - channels between slices
      - rows of about 9.6 um between the slices' row halos, for the buffers
@@ -1049,9 +1052,9 @@ heights are whole rows.
 
 The macro pins lie on the west long edge of the LEF, so each macro is placed
 in orientation MY to turn them east toward the queue logic. The column lies
-flush with the slice's west edge and the macros are stacked with only their
-halo between them, so that no short rows are left beside them, since such
-rows get no well taps.
+flush with the slice's west edge and the macros are stacked with equal gaps
+of 3.12 um, which their halos (2.16 um between two macros) nearly fill, so
+that few short rows are left beside them, since such rows get no well taps.
 
 .. list-table:: Top pin edges
    :header-rows: 1
@@ -1076,9 +1079,13 @@ rows get no well taps.
        the centre
      - 83
 
-The 68 pins of core *c* form one group of 7.25 um on the north edge, the
-groups in core order from x = 24 um, so each core sits above its slice and
-pops travel straight down. Every top port has a buffer of its own, and the
+The 68 pins of core *c* form one group of 8.996 um on the north edge, the
+groups in core order from x = 26.6 to 314.3 um, spread over the allocator's
+width less 1 um at each end. Cores 8\ *s* to 8\ *s* + 7 stand over slice
+*s* but for the outer ones: since the slices narrowed in release 1.1, core 0
+lies west of slice 0 and core 31 east of slice 3, and the longest run inside
+the allocator, from core 31's pins to slice 3's ``pop`` pins, is about 36 um
+across (32 um in release 1.0). Every top port has a buffer of its own, and the
 core ports' buffers stand in the north gap between the pins and the
 allocator's. The allocator's core pins lie on its north edge
 under the top's, on M3 and M5. Each slice's north pins face the matching
@@ -1142,15 +1149,17 @@ under the top's. The space that the smaller partitions free is spent where
 release 1.0 ran short:
 
 * The south channel grows from 10.26 to 18.09 um by the 7.83 um that the
-  allocator gives up. It held release 1.0's tightest routing (the final
-  global route of the base top found its fullest gcells there, at 92% of
-  what detailed routing can fill, at x = 85.5 um), with the enqueue bus
-  from the steering unit to every slice and the scan ports.
+  allocator gives up. It carries the enqueue bus from the steering unit to
+  every slice and the scan ports, and release 1.0's fullest gcells lay in
+  it, where it meets the slices' south pins (92% of what detailed routing
+  can fill). In release 1.1 the fullest gcells still lie at those pins
+  (93% on the base outline), which the narrower slice packs closer, so the
+  taller channel does not lower that peak.
 * The channels between slices grow from 9.072 to 11.664 um, so their rows
   hold more of the buffers on the allocator's scan, reset and clock nets.
 * The slices are centred under the allocator, so the middle channel, where
   the clock trunk rises from the ``clk`` pin to the allocator's, stays at
-  x = 170.4 um. The steering column in the west and the ring column in the
+  x = 170.4 um. The columns in the west and in the
   east each widen by 8.2 um.
 
 Power grid and IR drop
@@ -1304,31 +1313,27 @@ North-edge pins
 ~~~~~~~~~~~~~~~
 
 Each core has 68 pins (64 data bits, valid, ready, pop and steal), which gives
-32 x 68 = 2,176 pins over the allocator's 232 um, or one pin every 106.6 nm.
+32 x 68 = 2,176 pins. They stand on the allocator's north edge from x = 26.6
+to 314.3 um (287.7 um, one pin every 132.3 nm on average), half on M3 and
+half on M5, and the top's pins stand straight above them.
 
-.. list-table:: Pin pitch over 232 um
+.. list-table:: North pins as placed
    :header-rows: 1
-   :widths: 16 18 16 26 24
+   :widths: 16 18 16 50
 
    * - Layer
      - Track pitch
      - Pins
-     - Pin pitch
-     - Length used
+     - Spacing
    * - M3
      - 36 nm
      - 1,088
-     - every 5th track, 180 nm
-     - 195.8 um
+     - 252 or 288 nm (7 or 8 tracks)
    * - M5
      - 48 nm
      - 1,088
-     - every 4th track, 192 nm
-     - 208.9 um
-
-On M3 alone, one pin on every third track would take 235 um, which does not
-fit. Split evenly, each core's 34 pins on M3 take 6.1 um and its 34
-on M5 take 6.5 um of its 7.25 um group.
+     - mostly 240 or 288 nm (5 or 6 tracks); 82 pairs stand on adjacent
+       tracks, where a pin is moved off a power strap onto the next track
 
 Port-buffer flops
 ~~~~~~~~~~~~~~~~~

@@ -30,8 +30,8 @@ namespace eval geometry {
 
   # top plan, south to north and west to east
   # North gap: rows for a port buffer (BUFx2, 0.27 um wide) on each of the
-  # 2,176 core pins, which stand 8.4 to the micron along the allocator's
-  # 260.5 um. They fill 2.3 rows, so six rows leave the placer under 40 %
+  # 2,176 core pins, which stand 7.6 to the micron along the allocator's
+  # 287.7 um. They fill 2.3 rows, so six rows leave the placer under 40 %
   # there, with room for upsized and hold buffers. The rows start above the
   # allocator's row halo and end 0.54 um short of the die's edge.
   variable north_halo 1.080
