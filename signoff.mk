@@ -25,6 +25,7 @@ signoff-rxq_slice signoff-rxq_alloc: signoff-%: signoff-ready-%
 	$(MAKE) --no-print-directory signoff-run-$*
 
 signoff-rxq: gds-rxq
+	$(MAKE) --no-print-directory eco-rxq
 	$(MAKE) --no-print-directory signoff-run-rxq
 
 # The reduced outline is signed off from its own variant of the top's flow,
@@ -32,12 +33,16 @@ signoff-rxq: gds-rxq
 .PHONY: signoff-rxq_reduced
 signoff-rxq_reduced:
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced eco-rxq
 	$(MAKE) --no-print-directory signoff-run-rxq_reduced
 
-# Both top layouts, the base first, since the reduced outline starts from it
+# Both top layouts, the base first, since the reduced outline starts from
+# it, each with its slew ECO on the routed layout
 signoff-tops:
 	$(MAKE) --no-print-directory gds-rxq
+	$(MAKE) --no-print-directory eco-rxq
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced gds-rxq
+	$(MAKE) --no-print-directory TOP_OUTLINE=reduced eco-rxq
 
 # The project's own checks of what the command does not measure. Flat timing
 # and the skew read the sign-off runs' netlists and parasitics, the others

@@ -200,7 +200,7 @@ define eco_finish
 	$(call run_flow,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 endef
 
-.PHONY: eco-rxq_slice eco-rxq_alloc
+.PHONY: eco-rxq_slice eco-rxq_alloc eco-rxq
 eco-rxq_slice:
 	$(call run_flow,rxq_slice,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_clock_slew.tcl RUN_LOG_NAME_STEM=eco_clock_slew)
 	$(call eco_finish,rxq_slice)
@@ -211,6 +211,18 @@ eco-rxq_alloc:
 	$(call eco_hold_find,rxq_alloc,SS)
 	$(call run_flow,rxq_alloc,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fix ECO_HOLD_STEP=fix)
 	$(call eco_finish,rxq_alloc)
+
+# Buffer the top's signal nets that routing left over the slew limit, with
+# a margin of 20 ps under sign-off's 320 ps for its own extraction. Where
+# no net is over, the finish stage makes the routed layout's own final
+# database again.
+ECO_SLEW_LIMIT  ?= 300
+ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
+eco-rxq:
+	$(call run_flow,rxq,run RUN_SCRIPT=$(FLOW_DIR)/common/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER))
+	grep 'FLW-095[6-9]' $(PNR_DIR)/rxq/logs/asap7/rxq/$(TOP_OUTLINE)/eco_slew.log
+	$(call eco_finish,rxq)
 
 # Swap cells to a higher threshold flavour where the slow corner's setup
 # slack allows, after the ECOs above, on the database that they hand to the

@@ -45,8 +45,67 @@ global_route -start_incremental
 set report [open $list_file]
 set ends [split [string trim [read $report]] "\n"]
 close $report
-
 set touched {}
+
+# Put a buffer back at every port whose net meets logic: the placement's
+# repair rebuilt the logic behind a few ports and took their port buffers
+# into it, while the port budgets assume that a port drives one small
+# buffer, or is driven by one.
+set port_cell BUFx2_ASAP7_75t_R
+set ports_mended {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || $name in {clk VDD VSS}} {
+    continue
+  }
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(BUF|HB|INV|TIE)} $cell]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lappend touched [get_full_name $net]
+    insert_buffer -buffer_cell $port_cell -net $net -buffer_name eco_port -net_name eco_port_net
+    lappend ports_mended $name
+  }
+}
+utl::info FLW 961 "[llength $ports_mended] ports given a buffer again[expr {[llength $ports_mended] ? ": [join $ports_mended {, }]" : ""}]"
+
+# Give an output a second buffer at its pin where its port buffer stands
+# far from it. The report outputs leave at the east end of the south edge,
+# up to 185 um from their buffers, and the wire between made the edge at
+# the pin 260 ps or more in the timing view, which the top's wire then took
+# over the slew limit.
+set far_limit 100.0
+set far_cell BUFx4_ASAP7_75t_R
+set ports_far {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getBBox]
+    set distance [expr {abs([ord::dbu_to_microns [$driver xMin]] - $pin_x) + abs([ord::dbu_to_microns [$driver yMin]] - $pin_y)}]
+    if {$distance > $far_limit} {
+      lappend touched [$net getName]
+      insert_buffer -buffer_cell $far_cell -net [get_nets [$net getName]] -location [list $pin_x $pin_y] \
+        -buffer_name eco_port -net_name eco_port_net
+      lappend ports_far [$bterm getName]
+    }
+  }
+}
+utl::info FLW 962 "[llength $ports_far] outputs given a buffer at the pin[expr {[llength $ports_far] ? ": [join $ports_far {, }]" : ""}]"
+
 set skipped 0
 foreach entry $ends {
   if {$entry eq ""} {
@@ -89,7 +148,7 @@ set_dont_use $hold_cells
 
 set added {}
 foreach inst [$block getInsts] {
-  if {[string match eco_hold* [$inst getName]]} {
+  if {[string match eco_hold* [$inst getName]] || [string match eco_port* [$inst getName]]} {
     lappend added $inst
   }
 }
