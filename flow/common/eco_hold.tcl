@@ -50,8 +50,10 @@ set touched {}
 # Put a buffer back at every port whose net meets logic: the placement's
 # repair rebuilt the logic behind a few ports and took their port buffers
 # into it, while the port budgets assume that a port drives one small
-# buffer, or is driven by one.
-set port_cell BUFx2_ASAP7_75t_R
+# buffer, or is driven by one. Those ports' paths were the tight ones, so
+# the buffer is a fast one: an RVT BUFx2 left result_count[10] 4.6 ps
+# short of setup at SS.
+set port_cell BUFx4_ASAP7_75t_L
 set ports_mended {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
