@@ -3,6 +3,6 @@
 # base: derived by scripts/clock_aim.py from 3576 pairs of flat timing at SS of the base top of commit 2a17221
 SLICE_CLOCK_AIM_base = u_slice0 4.8 u_slice1 7.9 u_slice2 7.6 u_slice3 6.0
 ALLOC_CLOCK_AIM_base = 5.7
-# reduced: derived by scripts/clock_aim.py from 3575 pairs of flat timing at SS of the reduced top of commit 2a17221
-SLICE_CLOCK_AIM_reduced = u_slice0 -3.6 u_slice1 -2.3 u_slice2 -0.8 u_slice3 -1.5
-ALLOC_CLOCK_AIM_reduced = 9.2
+# reduced: derived by scripts/clock_aim.py from 3576 pairs of flat timing at SS of the reduced top of commit 6cbe13e
+SLICE_CLOCK_AIM_reduced = u_slice0 -1.0 u_slice1 -0.9 u_slice2 -0.2 u_slice3 -2.1
+ALLOC_CLOCK_AIM_reduced = 8.4
