@@ -175,29 +175,65 @@ proc pin_driver {name pattern} {
   return ""
 }
 
+# The cell that drives an instance's input pin alone, if it is of the kind
+# given.
+proc input_driver {inst pin pattern} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match $pattern [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
 # Size the cell that drives a slice's pin alone, its branch gate or a delay
-# buffer, all in LVT, to land nearest the aim.
-proc size_branch_gate {slice allocator} {
+# buffer, all in LVT, to land nearest the aim. With joint set, a delay
+# buffer is sized together with the branch gate that drives it, since one
+# buffer's sizes lie 3 to 5 ps apart and can leave a slice up to 8 ps from
+# its aim.
+proc size_branch_gate {slice allocator {joint 0}} {
   set gate [pin_driver $slice ICG*]
   set cells $::gate_cells
+  set upstream ""
   if {$gate eq ""} {
     set gate [pin_driver $slice BUF*]
     set cells $::driver_cells
+    if {$gate ne "" && $joint} {
+      set upstream [input_driver $gate A ICG*]
+    }
   }
   if {$gate eq ""} {
     return [register_middle $slice]
   }
   $gate setDoNotTouch 0
+  set upstream_cells {{}}
+  if {$upstream ne ""} {
+    $upstream setDoNotTouch 0
+    set upstream_cells $::gate_cells
+  }
   set target [slice_aim $slice $allocator]
   set best ""
-  foreach master $cells {
-    swap_clock_cell $gate $master
-    set value [register_middle $slice]
-    if {$best eq "" || abs($value - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $master $value]
+  foreach upstream_master $upstream_cells {
+    if {$upstream ne ""} {
+      swap_clock_cell $upstream $upstream_master
+    }
+    foreach master $cells {
+      swap_clock_cell $gate $master
+      set value [register_middle $slice]
+      if {$best eq "" || abs($value - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $upstream_master $master $value]
+      }
     }
   }
-  swap_clock_cell $gate [lindex $best 0]
+  if {$upstream ne ""} {
+    swap_clock_cell $upstream [lindex $best 0]
+    $upstream setDoNotTouch 1
+  }
+  swap_clock_cell $gate [lindex $best 1]
   $gate setDoNotTouch 1
   return [register_middle $slice]
 }
@@ -235,7 +271,7 @@ proc balance_partitions {slices {top ""}} {
   set aim [alloc_aim $top]
   utl::info FLW 974 "allocator registers at [format %.1f $allocator] ps[expr {$aim eq "" ? "" : ", [format %+.1f [expr {$allocator - $aim}]] ps from the aim"}]"
   foreach slice $slices {
-    set middle [size_branch_gate $slice $allocator]
+    set middle [size_branch_gate $slice $allocator 1]
     set gate [pin_driver $slice *]
     set name [expr {$gate eq "" ? "a buffer" : [[$gate getMaster] getName]}]
     utl::info FLW 975 "$slice registers at [format %.1f $middle] ps, [format %+.1f [expr {$middle - [slice_aim $slice $allocator]}]] ps from the aim, driven by $name"
