@@ -345,22 +345,39 @@ for each partition's insertion delay from its timing model. Skew between any
 two ``clk`` registers, across all levels, is held to 100 ps, and to 30 ps
 between registers of the allocator and of a slice that talk to each other.
 One insertion delay per partition balances the tree only roughly, so the
-flow then sets each slice's branch against the allocator's. The registers
-that talk across the joint are not the middle of a slice's tree, which is
-43 ps wide at SS: the occupancy outputs sit near its late end. The pairs
-across the joint are narrowest with the middle of a slice's registers
-about 8 ps ahead of the middle of the allocator's, and that is the aim on
-the base outline. On the reduced outline the aim is 3 ps behind, for the
-reason given at the end of this section. The layout flow takes the aim
-per outline (``SLICE_CLOCK_AIM`` in the top's settings).
+flow then sets the allocator's branch against the top's registers and each
+slice's branch against the allocator's. The registers that talk across the
+joint are not the middle of a slice's tree, which is 36 ps wide at SS, and
+the layout's timer reads the partitions' clock pins with errors of its own,
+so the aims are derived from flat timing of a built top (``make
+clock-aim``, scripts/clock_aim.py) and kept by outline in
+``flow/rxq/clock_aim.mk``:
+
+* a slice's aim moves from where the balance put the slice by the middle of
+  the window of its register pairs across the joint, which centres the
+  pairs;
+* where the skew across the hierarchy exceeds 75 ps, the allocator's aim
+  moves so that the mean of its registers meets the mean of the top's
+  own; under that the allocator stays where the tree builder puts it,
+  since each delay buffer at its pin moves it 15 to 25 ps and the slices
+  must then follow in steps as coarse.
+
+New partitions or a new top floorplan need the derivation again: build the
+top, run ``make clock-aim`` for each outline and build the top again from
+its clock tree. The figures of each derivation are in
+runs/skew_closure.rst.
 
 1. ``clock_balance.tcl``, after the tree, timed on a global route, puts
-   delay buffers between a slice's gate and its clock pin where the slice
-   falls far short of the aim. A buffer gives 10 ps or more, so the last
+   delay buffers at the allocator's clock pin and then at each slice's,
+   where the pin lands nearer its aim with one. A buffer gives 10 to 30 ps,
+   so the last
    picoseconds come from sizing each slice's branch gate and the buffer
    that drives the allocator's pin alone, in LVT, together: for each size
    of the allocator's driver the gates are sized nearest their aims, and
-   the driver size that leaves the worst slice nearest is kept.
+   the driver size that leaves the worst partition nearest is kept. A
+   slice with a delay buffer then has the buffer and the branch gate that
+   drives it sized together, which lands it within a few picoseconds
+   where the buffer's sizes alone left up to 8 ps.
 2. ``clock_route.tcl`` times the routed wires, adds one more buffer where a
    slice still falls more than 20 ps short, and sizes the gates and the
    allocator's driver again on the extracted wires, since the routed wires
@@ -384,18 +401,15 @@ routed layouts and writes every register pair across the joint, and
 sign-off's hold check at FF and ``make flat-timing`` at FF judge the paths
 between the allocator and the slices that this skew reaches.
 
-The aim rests on the layout's timer, which reads the partitions' clock pins
-with three errors against flat timing: the views' mean latency lies 12 to
-14 ps above the mean of a slice's registers, the flow's extraction of the
-top differs from sign-off's, and the allocator's view loads a long clock
-wire differently from its real clock net. On the base outline these cancel
-to about 2 ps and the skew between allocator and slices is 28.6 ps at SS.
-On the reduced outline, where the allocator's driver stands at its pin,
-they do not: with the base's aim the skew there was 38.5 ps at SS, and
-flat timing found the slices 8 to 16 ps early against the allocator. The
-reduced outline therefore aims its slices 11 ps later, 3 ps behind the
-allocator in the layout's timer. Each slice then takes one delay buffer,
-sized in LVT, and the skew is 27.2 ps at SS (runs/skew_closure.rst).
+The layout's timer reads the partitions' clock pins with errors against
+flat timing: the views' mean latency against the real registers', the
+flow's extraction of the top against sign-off's, and the allocator's view
+loading its clock wire differently from its real clock net. They differ
+between the outlines, since the allocator's driver stands at its pin on
+the reduced one, and move by a few picoseconds with each size of a branch
+cell, which is why the aims are derived and not set. Release 1.0 aimed
+every slice 8 ps ahead of the allocator on the base outline and 3 ps behind
+on the reduced, from one layout each.
 
 No step of the flow moves the bank branch. Its registers are the top's own
 and are balanced by the tree builder with the top's other registers, the

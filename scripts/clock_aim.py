@@ -8,6 +8,9 @@ import re
 import sys
 
 SLICES = ["u_slice%d" % s for s in range(4)]
+# skew across the hierarchy above which the allocator is levelled with the
+# top's registers, three quarters of the 100 ps limit
+SPREAD_LEVEL = 75.0
 AIM_LINE = re.compile(r"^SLICE_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 ALLOC_LINE = re.compile(r"^ALLOC_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 OFFSET_LINE = re.compile(r"FLW-0977\] top registers at (-?[\d.]+) ps, allocator registers at (-?[\d.]+) ps")
@@ -66,6 +69,16 @@ def read_means(path):
         if level not in sums:
             raise ValueError("%s has no register of %s" % (path, level))
     return {level: total / count for level, (total, count) in sums.items()}
+
+
+def read_spread(path):
+    """Skew across the hierarchy in flat timing: latest less earliest
+    register, in ps."""
+    times = []
+    with open(path) as handle:
+        for line in handle:
+            times.append(1000.0 * float(line.rstrip("\n").split("\t")[2]))
+    return max(times) - min(times)
 
 
 def read_pairs(path):
@@ -142,12 +155,22 @@ def main():
                                                                derived[slice_name]))
     print("pair skew left at the aims: %.1f ps (half the widest window)" % worst)
 
-    # Level the allocator's registers with the top's own in flat timing:
-    # the layout's timer put them built_offset from the top's
+    # Level the allocator's registers with the top's own in flat timing,
+    # from where the layout's timer put them, but only where the skew
+    # across the hierarchy comes near its limit: each delay buffer at the
+    # allocator's pin moves it 15 to 25 ps, which the slices must then
+    # follow in steps as coarse, so an allocator left where the tree put it
+    # leaves the pairs nearer their aims.
     flat_offset = means["u_alloc"] - means["rxq"]
-    alloc_aim = round(built_offset - flat_offset, 1)
-    print("allocator against the top's registers: %+.1f ps built in the layout's timer, %+.1f ps in flat timing, aim %+.1f ps"
-          % (built_offset, flat_offset, alloc_aim))
+    spread = read_spread(args.arrivals)
+    if spread > SPREAD_LEVEL:
+        alloc_aim = "%.1f" % (built_offset - flat_offset)
+    else:
+        alloc_aim = ""
+    print("allocator against the top's registers: %+.1f ps built in the layout's timer, %+.1f ps in flat timing; "
+          "skew across the hierarchy %.1f ps, %s" % (built_offset, flat_offset, spread,
+                                                     "aim %s ps" % alloc_aim if alloc_aim else
+                                                     "under %.0f ps, so the allocator is left free" % SPREAD_LEVEL))
 
     if args.write:
         text = " ".join("%s %.1f" % (name, derived[name]) for name in SLICES)
@@ -158,7 +181,7 @@ def main():
             if match and match.group(1) == args.outline:
                 out.append("# %s: derived by scripts/clock_aim.py from %d pairs of %s" % (args.outline, count, args.source))
                 out.append("SLICE_CLOCK_AIM_%s = %s" % (args.outline, text))
-                out.append("ALLOC_CLOCK_AIM_%s = %.1f" % (args.outline, alloc_aim))
+                out.append(("ALLOC_CLOCK_AIM_%s = %s" % (args.outline, alloc_aim)).rstrip())
             elif (alloc and alloc.group(1) == args.outline) or line.startswith("# %s: derived by" % args.outline):
                 continue
             else:
