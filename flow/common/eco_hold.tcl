@@ -51,8 +51,10 @@ set touched {}
 # repair rebuilt the logic behind a few ports and took their port buffers
 # into it, while the port budgets assume that a port drives one small
 # buffer, or is driven by one. Those ports' paths were the tight ones, so
-# the buffer is a fast one: an RVT BUFx2 left result_count[10] 4.6 ps
-# short of setup at SS.
+# the buffer is a fast one (an RVT BUFx2 left result_count[10] 4.6 ps
+# short of setup at SS), and it stands at the pin: away from it, the wire
+# between gave the pin 25 fF in the timing view, more than a slice's
+# output may drive.
 set port_cell BUFx4_ASAP7_75t_L
 set ports_mended {}
 foreach port [get_ports *] {
@@ -70,7 +72,10 @@ foreach port [get_ports *] {
   }
   if {$logic} {
     lappend touched [get_full_name $net]
-    insert_buffer -buffer_cell $port_cell -net $net -buffer_name eco_port -net_name eco_port_net
+    set box [[$block findBTerm $name] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $port_cell -net $net -location $location -buffer_name eco_port -net_name eco_port_net
     lappend ports_mended $name
   }
 }
