@@ -14,7 +14,8 @@ SPREAD_LEVEL = 75.0
 AIM_LINE = re.compile(r"^SLICE_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 ALLOC_LINE = re.compile(r"^ALLOC_CLOCK_AIM_(\w+)\s*=\s*(.*)$")
 OFFSET_LINE = re.compile(r"FLW-0977\] top registers at (-?[\d.]+) ps, allocator registers at (-?[\d.]+) ps")
-MISS_LINE = re.compile(r"FLW-0978\] (u_slice\d) registers at (-?[\d.]+) ps, ([-+][\d.]+) ps from the aim")
+MISS_LINE = re.compile(r"FLW-0978\] (u_slice\d) registers at (-?[\d.]+) ps, ([-+][\d.]+) ps from the aim, (\d+) delay buffers")
+ALLOC_BUFFERS = re.compile(r"FLW-0977\] .* (\d+) delay buffers")
 
 
 def read_aims(path):
@@ -37,15 +38,17 @@ def read_offset(path):
     aim, in the layout's timer, as the built top's clock report gives them."""
     found = None
     misses = {}
+    alloc_buffers = 0
     with open(path) as handle:
         for line in handle:
             match = OFFSET_LINE.search(line)
             if match:
                 found = float(match.group(2)) - float(match.group(1))
+                alloc_buffers = int(ALLOC_BUFFERS.search(line).group(1))
                 misses = {}
             match = MISS_LINE.search(line)
             if match:
-                misses[match.group(1)] = float(match.group(3))
+                misses[match.group(1)] = (float(match.group(3)), int(match.group(4)) - alloc_buffers)
     if found is None:
         raise ValueError("%s has no line with the top's and the allocator's registers (FLW-0977)" % path)
     if sorted(misses) != SLICES:
@@ -115,6 +118,9 @@ def main():
     parser.add_argument("--aims", required=True, help="aim file of the top's flow")
     parser.add_argument("--outline", required=True)
     parser.add_argument("--source", required=True, help="what the pairs were timed on, for the file's note")
+    parser.add_argument("--built-allowance", type=float, default=0.0,
+                        help="ps that the built top's flow took off a slice's aim for each delay buffer at its pin "
+                             "beyond the allocator's (6 before commit that removed it, 0 since)")
     parser.add_argument("--write", action="store_true", help="write the derived aims into the aim file")
     args = parser.parse_args()
 
@@ -149,9 +155,11 @@ def main():
         shift = (max(values) + min(values)) / 2.0
         half = (max(values) - min(values)) / 2.0
         worst = max(worst, half)
-        derived[slice_name] = round(aims[args.outline][slice_name] + misses[slice_name] + shift, 1)
+        miss, buffers = misses[slice_name]
+        built = aims[args.outline][slice_name] + miss - buffers * args.built_allowance
+        derived[slice_name] = round(built + shift, 1)
         print("%-9s %8d %8.1f %+8.1f %+10.1f %+8.1f %+8.1f" % (slice_name, len(values), 2 * half, shift,
-                                                               aims[args.outline][slice_name], misses[slice_name],
+                                                               aims[args.outline][slice_name], miss,
                                                                derived[slice_name]))
     print("pair skew left at the aims: %.1f ps (half the widest window)" % worst)
 

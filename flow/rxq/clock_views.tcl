@@ -71,13 +71,15 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
 # joint are not the middle of either tree, and the layout's timer reads the
 # partitions' clock pins with errors of its own, so the aims are derived
 # from flat timing of the register pairs across the joint of a built
-# layout (scripts/clock_aim.py). Flat timing also reads each delay buffer
-# at a slice's pin about 6 ps slower than the layout's timer does.
+# layout (scripts/clock_aim.py). A delay buffer at a pin gets no allowance
+# of its own: release 1.0's flat timing read one about 6 ps slower than
+# this timer, but on the release 1.1 base top one read about 2 ps faster,
+# and the 6 ps kept slice 0 from taking the buffer that it needed.
 set ::slice_allowance {}
 foreach {slice aim} $::env(SLICE_CLOCK_AIM) {
   dict set ::slice_allowance $slice $aim
 }
-set ::delay_buffer_allowance 6.0
+set ::delay_buffer_allowance 0.0
 
 # Aim of the allocator's registers against the middle of the top's own
 # (ALLOC_CLOCK_AIM, ps), which sets where the partitions stand in the
