@@ -331,7 +331,7 @@ timing, which need runs.
        regions serve as routing room. The overflow is one edge, which
        detailed routing clears. The steering unit's cells are placed by the
        placer in both columns, and the table of regions says so.
-     - global route figures in runs/route_top.rst; detailed routing and
+     - global route figures in runs/outline_1_1.rst; detailed routing and
        sign-off ``drc`` and ``routing``
    * - P3
      - The plan's north-pin figures (groups of 7.25 um from x = 24 um,

@@ -12,14 +12,14 @@ rxq,core_area_um2,85812.3
 rxq,die_area_um2,91555.9
 rxq,excepted_endpoints,340
 rxq,exceptions,10
-rxq,hold_slack_ns,0.008016
+rxq,hold_slack_ns,0.004518
 rxq,max_delays_ns,11.119
 rxq,period_ns,1.119
-rxq,power_mw,92.7405
-rxq,setup_slack_ns,0.034677
+rxq,power_mw,88.45
+rxq,setup_slack_ns,0.049238
 rxq,synth_cells,8635
 rxq,timed_endpoints,16134
-rxq,wire_length_um,138002
+rxq,wire_length_um,135550
 rxq_alloc,bench_cycles,11151
 rxq_alloc,bench_idle_end_ns,4848
 rxq_alloc,bench_idle_start_ns,368
@@ -28,18 +28,18 @@ rxq_alloc,bench_pop_latency_max,5
 rxq_alloc,bench_steady_end_ns,9664
 rxq_alloc,bench_steady_start_ns,704
 rxq_alloc,bench_steal_latency_max,9
-rxq_alloc,cell_area_um2,11419.4
-rxq_alloc,core_area_um2,25204.4
-rxq_alloc,die_area_um2,25592.8
+rxq_alloc,cell_area_um2,11533.8
+rxq_alloc,core_area_um2,22941.5
+rxq_alloc,die_area_um2,23323.1
 rxq_alloc,excepted_endpoints,0
 rxq_alloc,exceptions,2
-rxq_alloc,hold_slack_ns,0.00521
+rxq_alloc,hold_slack_ns,0.005645
 rxq_alloc,period_ns,1.119
-rxq_alloc,power_mw,4.33246
-rxq_alloc,setup_slack_ns,0.034222
+rxq_alloc,power_mw,4.9727
+rxq_alloc,setup_slack_ns,0.002245
 rxq_alloc,synth_cells,48316
 rxq_alloc,timed_endpoints,86138
-rxq_alloc,wire_length_um,478137
+rxq_alloc,wire_length_um,477046
 rxq_reduced,bench_cycles,11151
 rxq_reduced,bench_idle_end_ns,4848
 rxq_reduced,bench_idle_start_ns,368
@@ -53,14 +53,14 @@ rxq_reduced,core_area_um2,85812.3
 rxq_reduced,die_area_um2,86911.7
 rxq_reduced,excepted_endpoints,340
 rxq_reduced,exceptions,10
-rxq_reduced,hold_slack_ns,0.00766
+rxq_reduced,hold_slack_ns,0.008844
 rxq_reduced,max_delays_ns,11.119
 rxq_reduced,period_ns,1.119
-rxq_reduced,power_mw,92.6958
-rxq_reduced,setup_slack_ns,0.031958
+rxq_reduced,power_mw,88.5347
+rxq_reduced,setup_slack_ns,0.056507
 rxq_reduced,synth_cells,8635
 rxq_reduced,timed_endpoints,16134
-rxq_reduced,wire_length_um,139341
+rxq_reduced,wire_length_um,141353
 rxq_slice,bench_cycles,11151
 rxq_slice,bench_idle_end_ns,4848
 rxq_slice,bench_idle_start_ns,368
@@ -69,15 +69,15 @@ rxq_slice,bench_pop_latency_max,5
 rxq_slice,bench_steady_end_ns,9664
 rxq_slice,bench_steady_start_ns,704
 rxq_slice,bench_steal_latency_max,9
-rxq_slice,cell_area_um2,3276.48
-rxq_slice,core_area_um2,7550.81
-rxq_slice,die_area_um2,9268.21
+rxq_slice,cell_area_um2,3299.63
+rxq_slice,core_area_um2,6662.48
+rxq_slice,die_area_um2,8373.35
 rxq_slice,excepted_endpoints,0
 rxq_slice,exceptions,2
-rxq_slice,hold_slack_ns,0.006811
+rxq_slice,hold_slack_ns,0.007683
 rxq_slice,period_ns,1.119
-rxq_slice,power_mw,21.6635
-rxq_slice,setup_slack_ns,0.083224
+rxq_slice,power_mw,21.6779
+rxq_slice,setup_slack_ns,0.069899
 rxq_slice,synth_cells,21461
 rxq_slice,timed_endpoints,17320
-rxq_slice,wire_length_um,187157
+rxq_slice,wire_length_um,185595

@@ -213,3 +213,79 @@ the gate in LVT it is +32.0 ps. The worst setup path
 across a partition boundary has +74.0 ps (``core_ready[11]`` into the
 allocator). Not tried: a balance that times the routed top with
 sign-off's own extraction, or flat timing, in the loop.
+
+Release 1.1: aims derived by script
+-----------------------------------
+
+Release 1.1 rebuilt both partitions in smaller outlines, which gave them
+new clock trees and moved their clock pins, so release 1.0's aims (8 ps
+ahead on the base outline, 3 ps behind on the reduced, read from one
+layout each) no longer held. The aims are now derived by
+``make clock-aim`` (scripts/clock_aim.py) from flat timing of a built top
+at SS: each slice moves from where the balance put it (its aim plus the
+miss in the top's clock report, ``make clock-offsets``) by the middle of
+the window of its register pairs across the joint, and the allocator is
+levelled with the mean of the top's registers when the skew across the
+hierarchy exceeds 75 ps. The windows themselves are set by the partitions'
+trees: 38.0, 40.4, 42.6 and 45.3 ps for slices 0 to 3 at SS, so the least
+pair skew that any aim can give is 22.6 ps.
+
+.. list-table:: Derivations, figures from ``make clock-skew`` at SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tops built with
+     - base: pairs / across levels (ps)
+     - reduced: pairs / across levels (ps)
+   * - release 1.0's aims, allocator free (commit 9199b2e)
+     - 31.8 / 63.6
+     - 40.0 / 96.7
+   * - first derivation, allocator levelled (2a17221)
+     - 29.7 / 57.5
+     - 30.8 / 76.1
+   * - second, from where the slices landed (6cbe13e, d44a163)
+     - 23.4 / 51.6
+     - 28.4 / 81.1, then 28.9 / 80.5
+   * - the same aims after the allocator's port ECO, which changed its
+       views, so the tops were placed anew
+     - 33.3 / 50.8
+     - 29.2 / 48.8
+   * - third, from those tops, allocator free (29aa98d)
+     - 30.6 / 61.6
+     - 24.4 / 45.8
+   * - the same aims with a delay buffer sized together with its branch
+       gate (416edf2)
+     - 26.5 / 59.1
+     - 24.4 / 45.8
+   * - the same after the allocator's port buffers moved to its pins,
+       which changed its views again (c6814c4)
+     - 34.2 / 40.8
+     - 24.0 / 66.1
+   * - fourth, base from those tops (with 6 ps per delay buffer)
+     - 31.7 / 50.9
+     -
+   * - no allowance per delay buffer, base aims derived again (c3b042a)
+     - **23.6 / 38.7**
+     - **29.1 / 56.0**
+
+Three things kept the balance from the aims. First, levelling the
+allocator with the top's registers put a 15 to 25 ps delay buffer at its
+pin, and the slices then followed it in steps as coarse, up to 9 ps from
+their aims; the allocator is now levelled only when the skew across the
+hierarchy exceeds 75 ps, which no release 1.1 top reached. Second, a
+buffer's sizes alone lie 3 to 5 ps apart; it is now sized together with
+the branch gate that drives it. Third, the balance took 6 ps off a
+slice's aim for each delay buffer at its pin, a figure from release 1.0's
+layout. On the base top of c6814c4, slice 0 (no buffer) and slice 3 (one
+buffer) stood 9.3 ps apart against their aims in the layout's timer but
+only 1.6 ps apart in flat timing, so flat timing read the buffer about
+2 ps faster, not 6 ps slower, and the allowance kept slice 0 from the
+buffer that it needed (10.3 ps short). Without it every base slice takes
+one buffer and lands within 1.2 ps of its aim.
+
+Each change of the allocator's views placed the tops anew, with trees
+40 to 60 ps apart in latency, so the aims were derived again from each.
+The reduced outline kept the aims derived from the tops of d44a163; with
+the tops of c3b042a it leaves 29.1 ps at SS, 0.9 ps inside the limit; at FF it
+leaves 15.3 ps, and 27.2 ps across the hierarchy. The figures of the final
+layouts in the release run are in runs/release.rst.
