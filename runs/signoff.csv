@@ -7,7 +7,7 @@ rxq,bench_pop_latency_max,5
 rxq,bench_steady_end_ns,9664
 rxq,bench_steady_start_ns,704
 rxq,bench_steal_latency_max,9
-rxq,cell_area_um2,2219.7
+rxq,cell_area_um2,2120.21
 rxq,core_area_um2,85812.3
 rxq,die_area_um2,91555.9
 rxq,excepted_endpoints,340
@@ -15,7 +15,7 @@ rxq,exceptions,10
 rxq,hold_slack_ns,0.004518
 rxq,max_delays_ns,11.119
 rxq,period_ns,1.119
-rxq,power_mw,88.45
+rxq,power_mw,93.4227
 rxq,setup_slack_ns,0.049238
 rxq,synth_cells,8635
 rxq,timed_endpoints,16134
@@ -48,7 +48,7 @@ rxq_reduced,bench_pop_latency_max,5
 rxq_reduced,bench_steady_end_ns,9664
 rxq_reduced,bench_steady_start_ns,704
 rxq_reduced,bench_steal_latency_max,9
-rxq_reduced,cell_area_um2,2245.07
+rxq_reduced,cell_area_um2,2143.29
 rxq_reduced,core_area_um2,85812.3
 rxq_reduced,die_area_um2,86911.7
 rxq_reduced,excepted_endpoints,340
@@ -56,7 +56,7 @@ rxq_reduced,exceptions,10
 rxq_reduced,hold_slack_ns,0.008844
 rxq_reduced,max_delays_ns,11.119
 rxq_reduced,period_ns,1.119
-rxq_reduced,power_mw,88.5347
+rxq_reduced,power_mw,93.5074
 rxq_reduced,setup_slack_ns,0.056507
 rxq_reduced,synth_cells,8635
 rxq_reduced,timed_endpoints,16134
