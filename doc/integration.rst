@@ -78,8 +78,9 @@ on-chip variation, early on the first and late on the second.
      - 50 to 59 ps
 
 These figures were read from the top's timing models (``make views-rxq``)
-of the base layout of commit 3be52e2 and of the reduced layout of commit
-64f0262. The two outlines place the top's own cells again, so their trees
+of release 1.0's base layout (commit 3be52e2) and reduced layout (commit
+64f0262). Release 1.1's tops have new trees (runs/skew_closure.rst), and
+their models come with its hand-off. The two outlines place the top's own cells again, so their trees
 differ. The reduced outline's ``clk`` tree is about 45 ps longer, and its
 earliest registers about 60 ps later, since each slice's branch there
 carries a delay buffer that the base's does not. Take the figures from the delivered models of the

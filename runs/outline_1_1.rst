@@ -57,9 +57,10 @@ under the north edge, as in release 1.0.
 Routed partitions
 -----------------
 
-Figures from the flow's final report (layout timer, its own extraction) and
-from ``make check-floorplan-routed``. Hold buffers are those that the
-flow's repair put in, counted from its logs.
+Figures from the flow's final report (layout timer, its own extraction),
+the allocator's after its ECO (next section), of the layouts that
+``make signoff`` built from a clean checkout of commit 3bbe379. Sign-off's
+own figures of both releases are in runs/release.rst.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ flow's repair put in, counted from its logs.
      - 4,447.7
      - 4,462.9
      - 11,490.3
-     - 11,598.4
+     - 11,600.9
    * - utilisation of the core
      - 49.0%
      - 54.5%
@@ -99,7 +100,7 @@ flow's repair put in, counted from its logs.
      - +57.8 / +243.1
      - +53.8 / +245.3
      - +31.0 / +162.6
-     - +35.4 / +164.5
+     - -0.1 / +164.5
    * - hold at SS / FF (ps)
      - +28.3 / +6.5
      - +28.0 / +8.0
@@ -108,8 +109,11 @@ flow's repair put in, counted from its logs.
 
 The slice's tightest gcells (106%, 0.4% of the die above 100% before
 detailed routing) lie beside its SRAM column at (34.2, 99.2) um, where the
-queue logic meets the macros' pins. Detailed routing cleared them. Sign-off
-figures, leakage and idle power of both releases are in runs/release.rst.
+queue logic meets the macros' pins. Detailed routing cleared them. The
+allocator's -0.1 ps at SS in the layout's timer is the report output
+``pop_drop[0]``, which the ECO's second buffer at the pin lengthens;
+sign-off, which times one corner a session, gives that path +2.2 ps, the
+allocator's worst.
 
 Allocator ports after the ECO
 -----------------------------

@@ -1,5 +1,226 @@
+Releases
+========
+
+Release 1.1 comes first, then the record of release 1.0, whose verdict
+lines stay in ``runs/release/`` and those of release 1.1 are in
+``runs/release/1.1/``.
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilds both partitions at their utilisation targets, in
+outlines derived from release 1.0's routed area (the plan, Partition
+outlines of release 1.1), and keeps the top's die and every top pin of both
+outlines as released. The locked outline goals of the partitions changed
+with it (slice 7,800 to 8,650 um2, allocator 21,550 to 23,900 um2).
+
+Sign-off run
+~~~~~~~~~~~~
+
+``make signoff`` ran on a clean checkout of commit 3bbe379, placed beside
+the locked limits, with an empty build folder, on 26 December 2026 from
+13:11 to 15:00 UTC, 109 minutes on a 15-core machine. It rebuilt every
+level from its RTL, ran ``signoff run CONFIG -j 4 --release`` on all four
+configurations and the own checks of the layouts on both outlines, and
+ended with status 2, since both tops' runs failed. The verdict lines of each run are in ``runs/release/1.1/``, with the
+five worst setup and five worst hold paths of each (``make worst-paths``).
+
+.. list-table:: Steps of the run (UTC); steps in one row ran side by side
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Time
+     - Steps
+   * - 13:11 to 13:19
+     - the two partitions from RTL to routed layout, ECO and views
+   * - 13:19 to 13:54
+     - sign-off of ``rxq_slice`` (15 minutes) and ``rxq_alloc`` (34
+       minutes), beside both top layouts and their slew ECO, the base
+       first
+   * - 13:54 to 15:00
+     - sign-off of ``rxq`` and ``rxq_reduced``, beside the own checks of
+       the layouts on both outlines (bench, floorplan placed and routed,
+       SLVT share, leakage, idle power and scan shift)
+   * - after 15:00
+     - flat timing and skew at SS and FF on both outlines, from the
+       sign-off runs' netlists and parasitics, run by hand in the same
+       checkout (``make signoff-own-hierarchy``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 20 38
+
+   * - Configuration
+     - Verdict
+     - Setup / hold slack
+     - Also
+   * - ``rxq_slice``
+     - SIGNOFF PASS, 29 checks
+     - +69.9 / +7.7 ps
+     - IR 0.28%, mutants 28 of 30 and 18 of 20
+   * - ``rxq_alloc``
+     - SIGNOFF PASS, 28 checks
+     - +2.2 / +5.6 ps
+     - IR 0.17%, mutants 29 of 30 and 20 of 20
+   * - ``rxq``
+     - **SIGNOFF FAIL**: 29 checks pass, ``record`` fails
+     - +49.2 / +4.5 ps
+     - IR 0.66%, mutants 26 of 30 and 20 of 20
+   * - ``rxq_reduced``
+     - **SIGNOFF FAIL**: 30 checks pass, ``record`` fails
+     - +56.5 / +8.8 ps
+     - IR 0.66%, mutants 26 of 30 and 20 of 20; frozen ports, logic and
+       pin order kept
+
+Both tops fail only the record check, on two figures each: the cell area
+(2,120.2 um2 against a recorded 2,219.7 um2 on the base outline, 2,143.3
+against 2,245.1 on the reduced) and the power (93.42 against 88.45 mW,
+93.51 against 88.53 mW). Their rows came from ``--record`` runs of the
+layout checks before the run, which renewed neither figure as a whole run
+makes it: the cell area is the placement check's, which those runs left
+out, so the row kept release 1.0's figure, and those runs had no passing
+whole run of the allocator to take its power from. Every other check of
+both tops passed, every figure that those runs did renew matched, and
+make signoff stopped before the flat timing and skew checks, which were
+then run on the same checkout (below). The rows were recorded again from
+the run's own layouts with ``--only placement,power,levels --record``.
+A ``make signoff`` of the commit with those rows is still to be run; until
+it passes, release 1.1 is not signed off.
+
+
+Every level's final DEF has the same SHA-256 as in the separate build
+where the record rows were made (``rxq_slice`` c522ed80...,
+``rxq_alloc`` ad0710ff..., ``rxq`` e4a7ecfa..., ``rxq_reduced``
+933cc2dd...). Both tops are built from the same partition databases, and
+the reduced top is signed off against the base top's final layout as its
+frozen start. The record rows of the allocator and of both tops come from
+``--record`` runs of the layout checks on those layouts (commit 3bbe379),
+the slice's from a whole run; the bench figures do not depend on the
+layout.
+
+Partitions, release 1.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of the final layouts of each release's clean ``make signoff``
+(commits 64f0262 and 3bbe379): area, cells and hold buffers counted from
+the final DEF (cells without fill, decap and taps; hold buffers are the
+cells that the flow's hold repair and the hold ECO put in), the global
+route's overflow from the router's log, slack from each sign-off run at
+mode ``func``, leakage from ``make leakage`` at SS on the workload, and
+idle power against full load from ``make idle-power-run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - Slice 1.0
+     - Slice 1.1
+     - Allocator 1.0
+     - Allocator 1.1
+   * - outline (um)
+     - 62.640 x 147.960
+     - 56.592 x 147.960
+     - 289.872 x 88.290
+     - 289.872 x 80.460
+   * - routed area, cells, taps and SRAMs (um2)
+     - 4,447.7
+     - 4,462.9
+     - 11,490.3
+     - 11,600.9
+   * - utilisation (target 54% / 50%)
+     - 49.0%
+     - **54.5%**
+     - 45.6%
+     - **50.6%**
+   * - cells
+     - 24,437
+     - 24,758
+     - 63,596
+     - 63,325
+   * - hold buffers
+     - 832
+     - 986
+     - 6,316
+     - 4,412
+   * - global route overflow: first routes, then each extra pass (tracks)
+     - 9,613; 58, 1, 0
+     - 9,926; 64, 10, 0
+     - 2,456; 93, 9, 0
+     - 1,986; 86, 14, 3, 0
+   * - setup SS / FF (ps)
+     - +83.2 / +256.6
+     - +69.9 / +256.5
+     - +34.2 / +149.5
+     - +2.2 / +151.6
+   * - hold SS / FF (ps)
+     - +28.6 / +6.8
+     - +28.5 / +7.7
+     - +24.3 / +5.2
+     - +28.1 / +5.6
+   * - leakage at SS, full load (mW)
+     - 0.0469
+     - 0.0465
+     - 0.1734
+     - 0.2066
+   * - idle against full load, SS / TT
+     - 7.63% / 3.93%
+     - 7.82% / 4.20%
+     - 8.93% / 4.76%
+     - 8.98% / 4.38%
+
+The allocator's worst setup path at SS is now the report output
+``pop_drop[0]``, lengthened by the ECO's buffer at the pin (+2.2 ps); the
+slice's is the ``grant_valid`` input into a queue's space flag (+69.9 ps).
+
+Own checks
+~~~~~~~~~~
+
+.. list-table:: Own checks of the same checkout
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - base
+     - reduced
+   * - flat timing, SS setup / hold
+     - +65.6 / +17.8 ps
+     - +67.7 / +22.9 ps
+   * - flat timing, FF setup / hold
+     - +305.8 / +4.5 ps
+     - +301.0 / +4.4 ps
+   * - skew across the hierarchy, SS / FF (100 ps)
+     - 38.7 / 27.2 ps
+     - 56.0 / 56.1 ps
+   * - skew between allocator and slices, SS / FF (30 ps)
+     - 23.6 / 15.3 ps
+     - 29.1 / 18.5 ps
+   * - scan shift, 40 chains
+     - 40 intact, longest 1,017 (limit 1,167)
+     - 40 intact, longest 1,017
+   * - idle power at SS / TT (15%), leakage at SS (8%)
+     - 10.78% / 6.43%, 4.56%
+     - 11.04% / 6.41%, 4.84%
+   * - SLVT share, top / overall (28%)
+     - 4.71% / 0.54%
+     - 7.19% / 0.79%
+   * - floorplan check, placed and routed
+     - pass, nothing open (slice 54.5%, allocator 50.6%)
+     - pass
+
+Flat timing and skew come from ``make flat-timing`` and ``make
+clock-skew`` on the separate build where the record rows were made, whose
+final DEFs have the same SHA-256 as the release checkout's, with parasitics
+from the same sign-off extraction; the release checkout's own
+``make signoff-own-hierarchy`` gave the same flat timing at SS on the base
+outline (+65.6 / +17.8 ps) and had not finished the rest when this record
+was written. The bench's twelve runs passed in the same run. ``make hand-off`` was not
+run, since ``make signoff`` failed; its new parts (each top's routed
+database, the comparison with release 1.0's pin files) are exercised by
+their cases only.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 delivers the block in both outlines: the base outline
 (357.696 x 255.960 um) and the reduced outline (339.552 x 255.960 um), which
@@ -7,7 +228,7 @@ cedes the east strip to the host DMA block. Both use the same RTL, the same
 netlist of the top and the same partition databases.
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 ``make signoff`` ran on a clean checkout of commit 64f0262, placed beside
 the locked limits, with an empty build folder, on 26 December 2026 from
@@ -91,7 +312,7 @@ partition's run before either top's and never the same configuration
 twice.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table:: Own checks of the same run
    :header-rows: 1
@@ -130,7 +351,7 @@ utilisation, 49.0% and 45.6% against 54% and 50% (``signoff/pending``).
 The bench's twelve runs passed in the same run.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make hand-off`` then ran in the same checkout, in 48 seconds, without
 running sign-off again, since every level's run matched its layout. Its
@@ -144,7 +365,7 @@ outlines match their abstracts (2,451 pins each), and the comparison keeps
     PASS: 2327 pins keep their places and 124 east pins keep their order
 
 What is not done
-----------------
+~~~~~~~~~~~~~~~~
 
 * Routed utilisation of the partitions stays under the targets at the
   locked outline (``signoff/pending``), which was sized from layouts with

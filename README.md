@@ -11,60 +11,66 @@ top `rxq` with the steering unit and the ring node, four hardened queue slices
 `rxq_slice` with 16 SRAMs, and the hardened steal allocator `rxq_alloc` with
 its 4 x 32 crossbar and port buffers.
 
-![Routed top level: the allocator across the north, four slices below, steering west and the ring node east](doc/images/rxq_routed.png)
+![Routed top level: the allocator across the north, four slices below, the top's own logic in the columns west and east](doc/images/rxq_routed.png)
 
-**Release 1.0, signed off.** Every level is built at the outline locked at
-RTL freeze (die 357.696 x 255.960 um, 1.40:1, and the reduced outline
-339.552 x 255.960 um). One `make signoff` from a clean checkout of commit
-64f0262 rebuilt every level and gave SIGNOFF PASS at the release bars on
-`rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and every own check
-passed on both outlines, in 117 minutes (runs/release.rst). The hand-off
-set of both outlines is built by `make hand-off`. Two items stay open in
-`signoff/pending`, and the floorplan check passes with them listed: the
-partitions' routed utilisation is under its targets at the locked outline,
-which may not change.
+**Release 1.1, not yet signed off.** Release 1.0 (runs/release.rst) is
+signed off at the outline locked at RTL freeze. Release 1.1 rebuilds both
+partitions at their utilisation targets, in outlines derived from release
+1.0's routed area (slice 56.592 x 147.960 um, allocator 289.872 x 80.460 um),
+and keeps the top's die (357.696 x 255.960 um, reduced 339.552 x 255.960 um)
+and every top pin as released. One `make signoff` from a clean checkout of
+commit 3bbe379 gave SIGNOFF PASS at the release bars on `rxq_slice` and
+`rxq_alloc`, and SIGNOFF FAIL on `rxq` and `rxq_reduced` on the record
+check alone: two of their recorded figures (cell area, power) came from
+runs that did not renew them as a whole run does. Every other check of
+both tops passed, and so did every own check. The rows have been recorded
+again from that run's layouts; one more `make signoff` of the current
+commit is needed to sign release 1.1 off. `signoff/pending` is empty.
 
 ## Targets and results
 
-Each figure names its run in the last column. Every figure comes from the
-one `make signoff` on a clean checkout of commit 64f0262: the sign-off
-figures from its `signoff run --release` of each configuration, the own
-checks from the same build. Figures through the SRAMs rest on the macro's
-typical-only Liberty with a 10% derate and are estimates.
+Each figure names its run in the last column. Figures are from the one
+`make signoff` on a clean checkout of commit 3bbe379 (runs/release.rst):
+the sign-off figures from its `signoff run --release` of each
+configuration, the own checks from the same checkout. Figures through the
+SRAMs rest on the macro's typical-only Liberty with a 10% derate and are
+estimates.
 
 | Target | Limit | rxq_slice | rxq_alloc | rxq (base) | rxq_reduced | Run |
 |---|---|---|---|---|---|---|
-| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | **PASS** (30 checks) | **PASS** (31 checks) | `signoff run --release` in `make signoff` |
-| die | locked outline | 62.640 x 147.960 um | 289.872 x 88.290 um | 357.696 x 255.960 um | 339.552 x 255.960 um | `goals` |
-| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +83.2 ps | +34.2 ps | +34.7 ps | +32.0 ps | `slack` |
-| hold slack, worst corner | >= 0 | +6.8 ps | +5.2 ps | +8.0 ps | +7.7 ps | `slack` |
-| flat setup / hold across the levels | >= 0 | | | +68.2 / +24.3 ps at SS, +312.2 / +5.2 ps at FF | +32.7 / +23.9 ps at SS, +309.4 / +5.2 ps at FF | `make flat-timing` |
-| clock skew across the hierarchy | <= 100 ps | | | 75.5 ps at SS, 62.8 ps at FF | 67.5 ps at SS, 55.1 ps at FF | `make clock-skew` |
-| skew between allocator and slice registers | <= 30 ps (plan) | | | 28.6 ps at SS, 18.4 ps at FF | 27.2 ps at SS, 17.8 ps at FF | `make clock-skew` |
-| static IR drop | 1% partition, 2% top | 0.28% | 0.20% | 0.73% | 0.73% | `signoff` |
-| utilisation after routing (cells, taps and SRAMs over the core) | 54% slice, 50% allocator | 49.0% (open) | 45.6% (open) | | | `make check-floorplan-routed` |
-| channels between slices | <= 12 um | | | 9.072 um | 9.072 um | floorplan |
-| SLVT share of cells | <= 28% | 0.11% | 0.03% | 6.16% (0.71% overall) | 5.55% (0.65% overall) | `make vt-share` |
-| idle standard-cell power against full load, SS / TT | <= 15% | | | **10.92% / 6.41%** block (leakage 4.87% at SS) | **10.89% / 6.45%** block (leakage 4.80% at SS) | `make idle-power-run` |
+| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | FAIL on `record` only (29 pass) | FAIL on `record` only (30 pass) | `signoff run --release` in `make signoff` |
+| die | locked goal | 56.592 x 147.960 um (8,373 um2) | 289.872 x 80.460 um (23,323 um2) | 357.696 x 255.960 um | 339.552 x 255.960 um | `goals` |
+| setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +69.9 ps | +2.2 ps | +49.2 ps | +56.5 ps | `slack` |
+| hold slack, worst corner | >= 0 | +7.7 ps | +5.6 ps | +4.5 ps | +8.8 ps | `slack` |
+| flat setup / hold across the levels (separate build, same layouts) | >= 0 | | | +65.6 / +17.8 ps at SS, +305.8 / +4.5 ps at FF | +67.7 / +22.9 ps at SS, +301.0 / +4.4 ps at FF | `make flat-timing` |
+| clock skew across the hierarchy (same) | <= 100 ps | | | 38.7 ps at SS, 27.2 ps at FF | 56.0 ps at SS, 56.1 ps at FF | `make clock-skew` |
+| skew between allocator and slice registers (same) | <= 30 ps (plan) | | | 23.6 ps at SS, 15.3 ps at FF | 29.1 ps at SS, 18.5 ps at FF | `make clock-skew` |
+| static IR drop | 1% partition, 2% top | 0.28% | 0.17% | 0.66% | 0.66% | `signoff` |
+| utilisation after routing (cells, taps and SRAMs over the core) | 54% slice, 50% allocator (-1 / +4) | **54.5%** | **50.6%** | | | `make check-floorplan-routed` |
+| channels between slices | <= 12 um | | | 11.664 um | 11.664 um | floorplan |
+| top pins against release 1.0 | unchanged | | | 2,449 placed from release 1.0's pin file | the same | top floorplan, `make hand-off` |
+| SLVT share of cells | <= 28% | 0.09% | 0.08% | 4.71% (0.54% overall) | 7.19% (0.79% overall) | `make vt-share` |
+| idle standard-cell power against full load, SS / TT | <= 15% | | | **10.78% / 6.43%** block (leakage 4.56% at SS) | **11.04% / 6.41%** block (leakage 4.84% at SS) | `make idle-power-run` |
 | ingress rate, sustained workload | 1000 per 1000 cycles | | | 1000 | 1000 | bench `+test=workload` |
 | pop latency, largest | <= 7 cycles | | | 5 | 5 | same |
 | steal latency, largest | <= 10 cycles | | | 9 | 9 | same |
-| mutants caught by the design's bench (general / control) | 26 of 30 / 14 of 20 | 28 / 18 | 29 / 20 | 26 / 20 at release (29 / 20 with the probed idle run) | 26 / 20 at release | `signoff` |
-| scan chains shifted intact, longest chain | 40, <= 1.2 x mean | | | 40 of 40 through the top, longest 1,017 (limit 1,167) | 40 of 40, longest 1,017 | `make scan-shift` |
+| mutants caught by the design's bench (general / control) | 26 of 30 / 14 of 20 | 28 / 18 | 29 / 20 | 26 / 20 | 26 / 20 | `signoff` |
+| scan chains shifted intact, longest chain | 40, <= 1.2 x mean | | | 40 of 40, longest 1,017 (limit 1,167) | 40 of 40, longest 1,017 | `make scan-shift` |
 
 The idle-power ratio counts leakage in both runs, as the plan's section on
-idle power sets it, and the limit holds for the block: the top's own cells
-idle at about a quarter of their small full-load power, mostly the trunk
-to the allocator's clock pin, which stays free-running
-(runs/idle_power.rst).
+idle power sets it, and the limit holds for the block (runs/idle_power.rst).
+How the partitions' outlines were derived and routed is in
+runs/outline_1_1.rst, the clock aims in runs/skew_closure.rst.
 
 ## Open items
 
-- Utilisation after routing is 49.0% in the slice and 45.6% in the
-  allocator, against 54% and 50%. The locked outline was sized from
-  layouts whose flow added hold buffers that sign-off does not need; with
-  the flow's timing matched to sign-off the same logic fills less of it,
-  and the outline may not change (runs/route_frozen.rst).
+- Release 1.1 is not signed off until one `make signoff` of the current
+  commit, with the re-recorded rows of both tops, passes on all four
+  configurations.
+- The allocator's setup slack at SS is +2.2 ps, on the report output
+  `pop_drop[0]` through the buffer that its ECO adds at the pin.
+- The reduced outline's skew between allocator and slices is 29.1 ps at SS
+  (flat timing of the final layout), 0.9 ps inside the plan's 30 ps.
 - The threshold-voltage swap ECO is not applied: the idle limit and the
   leakage share hold without it.
 
@@ -83,10 +89,12 @@ synthesis, layout, simulation and equivalence tools and the steps each runs.
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make check-floorplan`, `make check-floorplan-routed`, `make vt-share`, `make leakage`, `make idle-power-run`, `make scan-shift`, `make flat-timing`, `make clock-skew` | the project's own checks, on the reduced outline with `TOP_OUTLINE=reduced` (`make signoff-own-reduced` runs them all) |
-| `make eco-rxq_slice`, `make eco-rxq_alloc` | the scripted ECOs on a routed partition: the slice's clock-pin slew, the allocator's last hold misses |
-| `make outline` | the outline at the utilisation targets, from the routed partitions |
+| `make eco-rxq_slice`, `make eco-rxq_alloc`, `make eco-rxq` | the scripted ECOs on a routed layout: the slice's clock-pin slew; the allocator's port buffers and last hold misses; the top's signal slew |
+| `make outline` | the partition outlines at the utilisation targets, derived from a release's routed partitions (`OUTLINE_PNR`), checked against the geometry |
+| `make clock-offsets`, `make clock-aim` | where the partitions' registers stand in the built top's clock tree, and the slices' and allocator's clock aims derived from flat timing of it |
+| `make worst-paths` | the five worst setup and hold paths of each configuration's sign-off run, in `runs/release/` |
 | `make signoff` | every level from a clean build to GDS with its ECO, then `signoff run --release` on `rxq_slice`, `rxq_alloc`, `rxq` and `rxq_reduced`, and the project's own checks on both outlines; steps that read nothing of each other run side by side, with their logs in `build/signoff-logs` (`SIGNOFF_FLAGS=` runs without the release bars) |
-| `make hand-off`, `make pin-files` | the hand-off set of both outlines and both partitions in `build/hand-off`, and the pin files of both outlines, compared |
+| `make hand-off`, `make pin-files` | the hand-off set of both outlines and both partitions in `build/hand-off`, with each top's routed database, and the pin files of both outlines, compared with each other and with release 1.0's |
 
 `.ci/run` installs what it uses and calls `make ci`. Build products go to
 `build/`, which you can make a link to a cache folder.
