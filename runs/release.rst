@@ -212,9 +212,10 @@ Flat timing and skew come from ``make flat-timing`` and ``make
 clock-skew`` on the separate build where the record rows were made, whose
 final DEFs have the same SHA-256 as the release checkout's, with parasitics
 from the same sign-off extraction; the release checkout's own
-``make signoff-own-hierarchy`` gave the same flat timing at SS on the base
-outline (+65.6 / +17.8 ps) and had not finished the rest when this record
-was written. The bench's twelve runs passed in the same run. ``make hand-off`` was not
+``make signoff-own-hierarchy`` gave the same figures on the base outline
+for flat timing at SS and FF and for the skew at SS (38.7 and 23.6 ps),
+and had not finished the base skew at FF and the reduced outline when this
+record was written. The bench's twelve runs passed in the same run. ``make hand-off`` was not
 run, since ``make signoff`` failed; its new parts (each top's routed
 database, the comparison with release 1.0's pin files) are exercised by
 their cases only.
