@@ -61,30 +61,29 @@ on-chip variation, early on the first and late on the second.
      - typical
      - fast
    * - ``clk``, base
-     - 279 to 366 ps
-     - 202 to 276 ps
-     - 158 to 226 ps
+     - 297 to 358 ps
+     - 222 to 266 ps
+     - 178 to 214 ps
    * - ``clk``, reduced
-     - 339 to 412 ps
-     - 246 to 309 ps
-     - 194 to 251 ps
+     - 285 to 349 ps
+     - 211 to 267 ps
+     - 167 to 222 ps
    * - ``ring_clk``, base
-     - 85 to 100 ps
-     - 67 to 77 ps
-     - 56 to 64 ps
+     - 75 to 88 ps
+     - 59 to 68 ps
+     - 49 to 56 ps
    * - ``ring_clk``, reduced
-     - 76 to 89 ps
-     - 60 to 70 ps
-     - 50 to 59 ps
+     - 73 to 84 ps
+     - 57 to 65 ps
+     - 48 to 54 ps
 
-These figures were read from the top's timing models (``make views-rxq``)
-of release 1.0's base layout (commit 3be52e2) and reduced layout (commit
-64f0262). Release 1.1's tops have new trees (runs/skew_closure.rst), and
-their models come with its hand-off. The two outlines place the top's own cells again, so their trees
-differ. The reduced outline's ``clk`` tree is about 45 ps longer, and its
-earliest registers about 60 ps later, since each slice's branch there
-carries a delay buffer that the base's does not. Take the figures from the delivered models of the
-outline that you integrate.
+These figures were read from the top's timing models in release 1.1's
+hand-off (``make hand-off`` after ``make signoff`` on a clean checkout of
+commit 98ed61d), one model per corner. The two outlines place the top's
+own cells again, so their trees differ: the reduced outline's ``clk``
+tree reaches its earliest registers 11 ps sooner at SS and its latest
+9 ps sooner than the base's. Take the figures from the delivered models of
+the outline that you integrate.
 
 Balance your tree by taking the block's ``clk`` pin as a sink whose
 insertion delay is the mean of the two arcs at your slew, as the block's own

@@ -59,7 +59,8 @@ Routed partitions
 
 Figures from the flow's final report (layout timer, its own extraction),
 the allocator's after its ECO (next section), of the layouts that
-``make signoff`` built from a clean checkout of commit 3bbe379. Sign-off's
+``make signoff`` built from a clean checkout of commit 3bbe379 (and
+again, with DEFs of the same SHA-256, of commit 98ed61d). Sign-off's
 own figures of both releases are in runs/release.rst.
 
 .. list-table::

@@ -17,13 +17,14 @@ with it (slice 7,800 to 8,650 um2, allocator 21,550 to 23,900 um2).
 Sign-off run
 ~~~~~~~~~~~~
 
-``make signoff`` ran on a clean checkout of commit 3bbe379, placed beside
+``make signoff`` ran on a clean checkout of commit 98ed61d, placed beside
 the locked limits, with an empty build folder, on 26 December 2026 from
-13:11 to 15:00 UTC, 109 minutes on a 15-core machine. It rebuilt every
+15:37 to 17:58 UTC, 141 minutes on a 15-core machine. It rebuilt every
 level from its RTL, ran ``signoff run CONFIG -j 4 --release`` on all four
-configurations and the own checks of the layouts on both outlines, and
-ended with status 2, since both tops' runs failed. The verdict lines of each run are in ``runs/release/1.1/``, with the
-five worst setup and five worst hold paths of each (``make worst-paths``).
+configurations and every own check on both outlines, and ended with status
+0. ``make hand-off`` then ran in the same checkout (below). The verdict
+lines of each run are in ``runs/release/1.1/``, with the five worst setup
+and five worst hold paths of each (``make worst-paths``).
 
 .. list-table:: Steps of the run (UTC); steps in one row ran side by side
    :header-rows: 1
@@ -31,20 +32,19 @@ five worst setup and five worst hold paths of each (``make worst-paths``).
 
    * - Time
      - Steps
-   * - 13:11 to 13:19
+   * - 15:37 to 15:44
      - the two partitions from RTL to routed layout, ECO and views
-   * - 13:19 to 13:54
-     - sign-off of ``rxq_slice`` (15 minutes) and ``rxq_alloc`` (34
+   * - 15:44 to 16:17
+     - sign-off of ``rxq_slice`` (14 minutes) and ``rxq_alloc`` (33
        minutes), beside both top layouts and their slew ECO, the base
        first
-   * - 13:54 to 15:00
-     - sign-off of ``rxq`` and ``rxq_reduced``, beside the own checks of
-       the layouts on both outlines (bench, floorplan placed and routed,
-       SLVT share, leakage, idle power and scan shift)
-   * - after 15:00
+   * - 16:17 to 17:28
+     - sign-off of ``rxq`` and ``rxq_reduced`` (71 minutes each), beside
+       the own checks of the layouts on both outlines (bench, floorplan
+       placed and routed, SLVT share, leakage, idle power and scan shift)
+   * - 17:28 to 17:58
      - flat timing and skew at SS and FF on both outlines, from the
-       sign-off runs' netlists and parasitics, run by hand in the same
-       checkout (``make signoff-own-hierarchy``)
+       sign-off runs' netlists and parasitics
 
 .. list-table::
    :header-rows: 1
@@ -63,46 +63,40 @@ five worst setup and five worst hold paths of each (``make worst-paths``).
      - +2.2 / +5.6 ps
      - IR 0.17%, mutants 29 of 30 and 20 of 20
    * - ``rxq``
-     - **SIGNOFF FAIL**: 29 checks pass, ``record`` fails
+     - SIGNOFF PASS, 30 checks
      - +49.2 / +4.5 ps
      - IR 0.66%, mutants 26 of 30 and 20 of 20
    * - ``rxq_reduced``
-     - **SIGNOFF FAIL**: 30 checks pass, ``record`` fails
+     - SIGNOFF PASS, 31 checks
      - +56.5 / +8.8 ps
      - IR 0.66%, mutants 26 of 30 and 20 of 20; frozen ports, logic and
        pin order kept
 
-Both tops fail only the record check, on two figures each: the cell area
-(2,120.2 um2 against a recorded 2,219.7 um2 on the base outline, 2,143.3
-against 2,245.1 on the reduced) and the power (93.42 against 88.45 mW,
-93.51 against 88.53 mW). Their rows came from ``--record`` runs of the
-layout checks before the run, which renewed neither figure as a whole run
-makes it: the cell area is the placement check's, which those runs left
-out, so the row kept release 1.0's figure, and those runs had no passing
-whole run of the allocator to take its power from. Every other check of
-both tops passed, every figure that those runs did renew matched, and
-make signoff stopped before the flat timing and skew checks, which were
-then run on the same checkout (below). The rows were recorded again from
-the run's own layouts with ``--only placement,power,levels --record``.
-A ``make signoff`` of the commit with those rows is still to be run; until
-it passes, release 1.1 is not signed off.
-
-
 Every level's final DEF has the same SHA-256 as in the separate build
-where the record rows were made (``rxq_slice`` c522ed80...,
-``rxq_alloc`` ad0710ff..., ``rxq`` e4a7ecfa..., ``rxq_reduced``
-933cc2dd...). Both tops are built from the same partition databases, and
-the reduced top is signed off against the base top's final layout as its
-frozen start. The record rows of the allocator and of both tops come from
-``--record`` runs of the layout checks on those layouts (commit 3bbe379),
-the slice's from a whole run; the bench figures do not depend on the
-layout.
+where the record rows were made and as in the earlier run below
+(``rxq_slice`` c522ed80..., ``rxq_alloc`` ad0710ff..., ``rxq``
+e4a7ecfa..., ``rxq_reduced`` 933cc2dd...). Both tops are built from the
+same partition databases, and the reduced top is signed off against the
+base top's final layout as its frozen start. The release run compared its
+figures with the rows in ``runs/signoff.csv`` and every figure lay within
+the record's tolerance.
+
+An earlier ``make signoff`` on a clean checkout of commit 3bbe379, from
+13:11 to 15:00 UTC the same day, built the same layouts and passed both
+partitions, and failed both tops on the record check alone: their rows of
+cell area and power came from ``--record`` runs of some layout checks,
+which renewed neither figure as a whole run does (the cell area is the
+placement check's, which those runs left out, and the power adds the
+partitions' power from their passing whole runs, which that build did not
+have). Commit baf4566 recorded both rows again from that run's layouts
+with ``--only placement,power,levels --record``, and the run above
+replaces that one.
 
 Partitions, release 1.0 against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of the final layouts of each release's clean ``make signoff``
-(commits 64f0262 and 3bbe379): area, cells and hold buffers counted from
+(commits 64f0262 and 98ed61d): area, cells and hold buffers counted from
 the final DEF (cells without fill, decap and taps; hold buffers are the
 cells that the flow's hold repair and the hold ECO put in), the global
 route's overflow from the router's log, slack from each sign-off run at
@@ -176,7 +170,7 @@ slice's is the ``grant_valid`` input into a queue's space flag (+69.9 ps).
 Own checks
 ~~~~~~~~~~
 
-.. list-table:: Own checks of the same checkout
+.. list-table:: Own checks of the same run
    :header-rows: 1
    :widths: 34 33 33
 
@@ -208,17 +202,25 @@ Own checks
      - pass, nothing open (slice 54.5%, allocator 50.6%)
      - pass
 
-Flat timing and skew come from ``make flat-timing`` and ``make
-clock-skew`` on the separate build where the record rows were made, whose
-final DEFs have the same SHA-256 as the release checkout's, with parasitics
-from the same sign-off extraction; the release checkout's own
-``make signoff-own-hierarchy`` gave the same figures on the base outline
-for flat timing at SS and FF and for the skew at SS (38.7 and 23.6 ps),
-and had not finished the base skew at FF and the reduced outline when this
-record was written. The bench's twelve runs passed in the same run. ``make hand-off`` was not
-run, since ``make signoff`` failed; its new parts (each top's routed
-database, the comparison with release 1.0's pin files) are exercised by
-their cases only.
+Every own check passed in the run, on both outlines: flat timing and skew
+by ``make flat-timing`` and ``make clock-skew`` on the sign-off runs'
+netlists and parasitics, the others on the router's final layouts. The
+bench's twelve runs passed in the same run.
+
+Hand-off
+~~~~~~~~
+
+``make hand-off`` ran in the same checkout after the run, from 17:58 to
+17:59 UTC, and ended with status 0, reading the run's sign-off results.
+Its manifest gives SIGNOFF PASS for all four configurations. It added each
+top's final routed database, ``rxq.odb`` and ``rxq.def``, to both
+outlines' hand-off; each DEF has the SHA-256 of the layout that its sign-off
+run judged (e4a7ecfa... base, 933cc2dd... reduced). All 2,451 pins of
+each outline, in 2,466 shapes, and the die match release 1.0's pin files,
+and between the outlines 2,327 pins keep their places and the 124 east pins
+their order. The partition views that it copies into ``views/`` equal the
+committed ones. The insertion delays in the integration guide are read
+from this hand-off's timing models.
 
 Release 1.0
 -----------

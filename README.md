@@ -13,42 +13,38 @@ its 4 x 32 crossbar and port buffers.
 
 ![Routed top level: the allocator across the north, four slices below, the top's own logic in the columns west and east](doc/images/rxq_routed.png)
 
-**Release 1.1, not yet signed off.** Release 1.0 (runs/release.rst) is
-signed off at the outline locked at RTL freeze. Release 1.1 rebuilds both
-partitions at their utilisation targets, in outlines derived from release
-1.0's routed area (slice 56.592 x 147.960 um, allocator 289.872 x 80.460 um),
-and keeps the top's die (357.696 x 255.960 um, reduced 339.552 x 255.960 um)
-and every top pin as released. One `make signoff` from a clean checkout of
-commit 3bbe379 gave SIGNOFF PASS at the release bars on `rxq_slice` and
-`rxq_alloc`, and SIGNOFF FAIL on `rxq` and `rxq_reduced` on the record
-check alone: two of their recorded figures (cell area, power) came from
-runs that did not renew them as a whole run does. Every other check of
-both tops passed, and so did every own check. The rows have been recorded
-again from that run's layouts; one more `make signoff` of the current
-commit is needed to sign release 1.1 off. `signoff/pending` is empty.
+**Release 1.1, signed off.** Release 1.1 rebuilds both partitions at their
+utilisation targets, in outlines derived from release 1.0's routed area
+(slice 56.592 x 147.960 um, allocator 289.872 x 80.460 um), and keeps the
+top's die (357.696 x 255.960 um, reduced 339.552 x 255.960 um) and every top
+pin as released. One `make signoff` from a clean checkout of commit 98ed61d
+gave SIGNOFF PASS at the release bars on `rxq_slice`, `rxq_alloc`, `rxq`
+and `rxq_reduced`, and every own check passed on both outlines
+(runs/release.rst). `make hand-off` was rebuilt in the same checkout.
+`signoff/pending` is empty. Release 1.0's record stays in runs/release.rst.
 
 ## Targets and results
 
 Each figure names its run in the last column. Figures are from the one
-`make signoff` on a clean checkout of commit 3bbe379 (runs/release.rst):
+`make signoff` on a clean checkout of commit 98ed61d (runs/release.rst):
 the sign-off figures from its `signoff run --release` of each
-configuration, the own checks from the same checkout. Figures through the
+configuration, the own checks from the same run. Figures through the
 SRAMs rest on the macro's typical-only Liberty with a 10% derate and are
 estimates.
 
 | Target | Limit | rxq_slice | rxq_alloc | rxq (base) | rxq_reduced | Run |
 |---|---|---|---|---|---|---|
-| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | FAIL on `record` only (29 pass) | FAIL on `record` only (30 pass) | `signoff run --release` in `make signoff` |
+| sign-off verdict at release | SIGNOFF PASS | **PASS** (29 checks) | **PASS** (28 checks) | **PASS** (30 checks) | **PASS** (31 checks) | `signoff run --release` in `make signoff` |
 | die | locked goal | 56.592 x 147.960 um (8,373 um2) | 289.872 x 80.460 um (23,323 um2) | 357.696 x 255.960 um | 339.552 x 255.960 um | `goals` |
 | setup slack at SS, 5% OCV, 34 ps uncertainty | >= 0 | +69.9 ps | +2.2 ps | +49.2 ps | +56.5 ps | `slack` |
 | hold slack, worst corner | >= 0 | +7.7 ps | +5.6 ps | +4.5 ps | +8.8 ps | `slack` |
-| flat setup / hold across the levels (separate build, same layouts) | >= 0 | | | +65.6 / +17.8 ps at SS, +305.8 / +4.5 ps at FF | +67.7 / +22.9 ps at SS, +301.0 / +4.4 ps at FF | `make flat-timing` |
-| clock skew across the hierarchy (same) | <= 100 ps | | | 38.7 ps at SS, 27.2 ps at FF | 56.0 ps at SS, 56.1 ps at FF | `make clock-skew` |
-| skew between allocator and slice registers (same) | <= 30 ps (plan) | | | 23.6 ps at SS, 15.3 ps at FF | 29.1 ps at SS, 18.5 ps at FF | `make clock-skew` |
+| flat setup / hold across the levels | >= 0 | | | +65.6 / +17.8 ps at SS, +305.8 / +4.5 ps at FF | +67.7 / +22.9 ps at SS, +301.0 / +4.4 ps at FF | `make flat-timing` |
+| clock skew across the hierarchy | <= 100 ps | | | 38.7 ps at SS, 27.2 ps at FF | 56.0 ps at SS, 56.1 ps at FF | `make clock-skew` |
+| skew between allocator and slice registers | <= 30 ps (plan) | | | 23.6 ps at SS, 15.3 ps at FF | 29.1 ps at SS, 18.5 ps at FF | `make clock-skew` |
 | static IR drop | 1% partition, 2% top | 0.28% | 0.17% | 0.66% | 0.66% | `signoff` |
 | utilisation after routing (cells, taps and SRAMs over the core) | 54% slice, 50% allocator (-1 / +4) | **54.5%** | **50.6%** | | | `make check-floorplan-routed` |
 | channels between slices | <= 12 um | | | 11.664 um | 11.664 um | floorplan |
-| top pins against release 1.0 | unchanged | | | 2,449 placed from release 1.0's pin file | the same | top floorplan, `make hand-off` |
+| top pins against release 1.0 | unchanged | | | 2,449 signal pins placed from release 1.0's pin file; all 2,451 match it at hand-off | the same | top floorplan, `make hand-off` |
 | SLVT share of cells | <= 28% | 0.09% | 0.08% | 4.71% (0.54% overall) | 7.19% (0.79% overall) | `make vt-share` |
 | idle standard-cell power against full load, SS / TT | <= 15% | | | **10.78% / 6.43%** block (leakage 4.56% at SS) | **11.04% / 6.41%** block (leakage 4.84% at SS) | `make idle-power-run` |
 | ingress rate, sustained workload | 1000 per 1000 cycles | | | 1000 | 1000 | bench `+test=workload` |
@@ -64,9 +60,6 @@ runs/outline_1_1.rst, the clock aims in runs/skew_closure.rst.
 
 ## Open items
 
-- Release 1.1 is not signed off until one `make signoff` of the current
-  commit, with the re-recorded rows of both tops, passes on all four
-  configurations.
 - The allocator's setup slack at SS is +2.2 ps, on the report output
   `pop_drop[0]` through the buffer that its ECO adds at the pin.
 - The reduced outline's skew between allocator and slices is 29.1 ps at SS
