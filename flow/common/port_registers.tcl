@@ -6,11 +6,21 @@
 # the 55 ps hold margin needs. Move each output's register, with the
 # inverter or buffers between it and the pin, onto the core's edge next to
 # its pin; the detailed placer legalises them.
+# PORT_REGISTERS names the outputs so moved, as globs.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set named 0
+  foreach pattern $::env(PORT_REGISTERS) {
+    if {[string match $pattern [string map {\\ ""} [$bterm getName]]]} {
+      set named 1
+    }
+  }
+  if {!$named} {
     continue
   }
   set box [$bterm getBBox]

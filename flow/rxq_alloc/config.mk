@@ -37,7 +37,13 @@ export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS           = clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+# The steal reports and pop drops leave at the east end of the south edge,
+# toward the top's ring column, up to 230 um from where their fan-in puts
+# their registers: move those registers to their pins, so that the wire
+# lies on the register-to-register path, which has the whole cycle, and
+# not on the output, which has what the top's budget leaves.
+export PORT_REGISTERS        = pop_drop* steal_hit_*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place_done.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
 

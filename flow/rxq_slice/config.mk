@@ -43,6 +43,7 @@ export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS           = clk {0 1 2 3}
+export PORT_REGISTERS        = *
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place_done.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
