@@ -1219,6 +1219,137 @@ first synthesis with the workload's activity. A scan flop at SS 100 C leaks
 about 25 nW in LVT and 3.7 nW in RVT, so the flops that make up most of the
 block must be RVT.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a fault found once the base layers
+are fixed, or a late change of function, can be made in metal alone. The
+spares stand in islands, each island holds the same mix, and each level's
+flow builds them as a scripted stage (flow/common/spare_cells.tcl, run after
+the first global placement once the scan chains are stitched) from the
+level's spare plan (flow/LEVEL/spare_plan.tcl), which names its regions by
+query: a grid over the core, the registers of its control logic and the pins
+beside which global routing is fullest.
+
+.. list-table:: Island mix (flow/common/spare_mix.csv)
+   :header-rows: 1
+   :widths: 14 26 8 36 16
+
+   * - Kind
+     - Cells
+     - Count
+     - Reason
+     - Leakage at SS / TT
+   * - register
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register or counter bit: the scan flop that the design uses, RVT
+       like most of its flops
+     - 1.86 / 0.14 nW
+   * - compare
+     - ``NAND2x1``, ``NOR2x1`` (two each), ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``XNOR2x1``, ``INVx1`` (two), all RVT
+     - 9
+     - a compare or select: NAND, NOR, AOI and OAI make any small function
+       or a two-way select, XOR and XNOR an equality bit, and with the flop,
+       the XOR and a NAND and an inverter (an AND) a counter bit
+     - 0.35 to 1.66 nW each, 8.7 nW in all / 0.7 nW
+   * - enable
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - an enable for a new or split register bank: the clock gate that the
+       RTL instantiates, LVT, as the design's gates are
+     - 15.3 / 1.55 nW
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - a longer wire, such as a patch that reaches a farther island or a
+       pin, the size that the port buffers use
+     - 1.65 / 0.12 nW
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the island's cells low
+     - 0.00 / 0.00 nW
+
+The figures are the mean of the state-dependent leakage in the slow (SS,
+0.63 V, 100 C) and typical libraries. An island leaks 27.4 nW at SS, most of
+it in the LVT clock gate, and takes 1.85 um2 (6.86 um of cells in two rows).
+The whole block's 306 islands (below) leak about 8.4 uW at SS, against 93 mW
+of the top's sign-off power, so they change no power figure of the plan.
+
+Each input of a spare, the flop's and the clock gate's clock pins included,
+is tied to the tie cell of its own island, on a net of the island's own
+(``spare_NNN_tie_net``), and every output is left open. The spares are named
+``spare_NNN_KIND_K`` and ``spare_NNN_tie``, where NNN numbers the island
+from the south-west. Every spare and every tie net is set dont-touch, so no
+repair, resizing or buffer removal touches them. The flops are held that way
+too: a dont-touch flop stops the tree builder only where it is a sink, and a
+spare flop is none, since its clock pin hangs on the tie net, not on a clock
+net; the level's trees keep the same sinks as without spares. No spare is in
+a scan chain, because the chains are stitched before the spares exist and
+the spares' scan inputs are tied.
+
+The amount is 1.5% to 3% of each level's standard-cell area, taps, fill,
+SRAMs and the spares themselves left out. The islands stand on a grid over
+each level's core, each grid point moved to the nearest place within half a
+pitch where an island fits, and more stand at the middles of the control
+logic's register clusters. An island overlaps no keep-out, the regions where
+global routing is fullest in the release 1.1 layouts:
+
+.. list-table:: Spare plan of each level
+   :header-rows: 1
+   :widths: 12 14 30 26 8 10
+
+   * - Level
+     - Grid pitch
+     - More islands at
+     - Keep-out
+     - Islands
+     - Reach
+   * - ``rxq_slice``
+     - 14.0 x 16.4 um
+     - the queue heads' control registers (4 clusters), the occupancy
+       counters (2), the grant arbiter (1), the wake logic (1)
+     - 5 um round the SRAMs' pins
+     - 35 in each slice
+     - 20 um
+   * - ``rxq_alloc``
+     - 14.0 x 13.5 um
+     - the ranking banks, thief choice and grants (8), the pop admission
+       (4), the steal results (2)
+     - the middle of the crossbar above the ``clk`` pin, 12 um either side
+       of it and 34 um up
+     - 138
+     - 20 um
+   * - ``rxq``
+     - 62.0 x 52.0 um
+     - the steering unit (4), the ring node with its reset (3)
+     - 6 um round slice 0's south pins, the joint under the allocator, the
+       north gap of the core ports' buffers
+     - 28, the same on both outlines
+     - 40 um
+
+The reach is the largest distance, in x plus y, from any register of the
+level to the nearest spare of each kind. A patch that takes a spare at the
+reach and comes back adds about twice the reach of wire: at 32 ohm and
+0.17 fF per um, 40 um add 7 fF and under 5 ps of wire delay at SS, and an
+x1 gate of the slow library driving that load gives some 20 to 25 ps, within
+the setup slack of most of a slice's and the allocator's paths. The top's
+registers stand in narrow columns and channels, so its islands are fewer and
+its reach is twice as long; a patch there takes the island's ``BUFx4`` for
+the far half. The reduced outline of the top keeps the base outline's spares
+cell for cell in their places (SPARE_FROM, the base's final inventory), and
+none of them lies in the east strip, which holds no cell of the top on
+either outline.
+
+The spare-cell check (scripts/check_spares.py, ``make check-spares``, part of
+``make signoff``) holds each final layout to this plan: the islands' count
+and mix, every spare input on its own island's tie net and every output
+open, no spare in the east strip, and the reach of each kind. It fails on a
+layout with one island removed or with one spare input moved onto a signal
+net.
+
 Derived sizes and margins
 -------------------------
 

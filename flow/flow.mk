@@ -41,13 +41,17 @@ endef
 # Settings of the floorplan and of the placement. A change to the first
 # starts the level again from its netlist, one to the second from its
 # floorplan.
-floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/*.csv) \
+floorplan_settings = $(FLOW_DIR)/$(1)/config.mk $(filter-out %/spare_plan.tcl,$(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/*.csv)) \
   $(addprefix $(FLOW_DIR)/common/,geometry.tcl joint.tcl scan_swap.tcl tapcell.tcl partition_grid.tcl floorplan_done.tcl)
-placement_settings = $(addprefix $(FLOW_DIR)/common/,global_place_done.tcl port_registers.tcl scan_stitch.tcl placement_repair.tcl placement_finish.tcl)
+# The spare cells are a placement stage; the reduced top takes its spares
+# from the base top's inventory.
+placement_settings = $(addprefix $(FLOW_DIR)/common/,global_place_done.tcl port_registers.tcl scan_stitch.tcl placement_repair.tcl placement_finish.tcl \
+  spare_cells.tcl spare_mix.csv) $(wildcard $(FLOW_DIR)/$(1)/spare_plan.tcl) \
+  $(if $(filter rxq,$(1)),$(if $(filter-out base,$(TOP_OUTLINE)),$(wildcard $(PNR_DIR)/rxq/results/asap7/rxq/base/spares.csv)))
 clock_settings = $(addprefix $(FLOW_DIR)/common/,wire_rc.tcl clock_tree.tcl clock_repair.tcl hold_pads.tcl stage_figures.tcl) \
   $(wildcard $(FLOW_DIR)/$(1)/clock_aim.mk)
 routing_settings = $(FLOW_DIR)/common/global_route_done.tcl
-finish_settings = $(FLOW_DIR)/common/final_figures.tcl $(wildcard $(FLOW_DIR)/rxq/upper_layers.tcl)
+finish_settings = $(FLOW_DIR)/common/final_figures.tcl $(FLOW_DIR)/common/spare_inventory.tcl $(wildcard $(FLOW_DIR)/rxq/upper_layers.tcl)
 
 # Draw stage $(2) of level $(1) as doc/images/$(1)_$(3).png, or for the
 # top on another outline doc/images/$(1)_OUTLINE_$(3).png.

@@ -17,3 +17,6 @@ foreach scene [sta::scenes] {
 }
 report_clock_skew > $::env(REPORTS_DIR)/final_skew.rpt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/final_skew.rpt
+
+# The spare cells' inventory
+source $::env(FLOW_DIR)/common/spare_inventory.tcl

@@ -51,11 +51,13 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS           = clk {36 37 38} ring_clk {39}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place_done.tcl
 # The reduced outline keeps the base's logic, so its chains keep the base's
-# order rather than the order of the top's new placement.
+# order rather than the order of the top's new placement, and it keeps the
+# base's spare cells in their places.
 ifeq ($(TOP_OUTLINE),reduced)
 export SCAN_ORDER            = $(PNR_DIR)/rxq/results/asap7/rxq/base/scan_order.txt
+export SPARE_FROM            = $(PNR_DIR)/rxq/results/asap7/rxq/base/spares.csv
 endif
 export POST_RESIZE_TCL       = $(FLOW_DIR)/common/placement_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placement_finish.tcl
