@@ -47,13 +47,13 @@ signoff-tops:
 # The project's own checks of what the command does not measure. Flat timing
 # and the skew read the sign-off runs' netlists and parasitics, the others
 # the router's final layouts.
-SIGNOFF_OWN_LAYOUTS   := bench-sim check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift
+SIGNOFF_OWN_LAYOUTS   := bench-sim check-floorplan check-floorplan-routed check-spares vt-share leakage idle-power-run scan-shift
 SIGNOFF_OWN_HIERARCHY := flat-timing clock-skew
 signoff-own: $(SIGNOFF_OWN_LAYOUTS) $(SIGNOFF_OWN_HIERARCHY)
 
 # The same on the reduced outline. The bench and the partitions' scan shift
 # do not depend on the outline.
-SIGNOFF_OWN_REDUCED := check-floorplan check-floorplan-routed vt-share leakage idle-power-run scan-shift-rxq
+SIGNOFF_OWN_REDUCED := check-floorplan check-floorplan-routed check-spares-rxq vt-share leakage idle-power-run scan-shift-rxq
 .PHONY: signoff-own-reduced
 signoff-own-reduced:
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced CHECK_LEVELS=rxq $(SIGNOFF_OWN_REDUCED) $(SIGNOFF_OWN_HIERARCHY)
@@ -139,13 +139,17 @@ define signoff_current
 endef
 
 # Copy a level's netlist and parasitics from its sign-off run, and its
-# abstract and timing models from its results, into folder $(2).
+# abstract, timing models and spare-cell inventory from its results, into
+# folder $(2). The inventory must list the final layout's spares.
 define hand_off_copy
 	mkdir -p $(2)
 	cp $(call signoff_run,$(1))/layout/final.v $(2)/$(1).v
 	$(foreach corner,$(HAND_OFF_CORNERS),cp $(call signoff_run,$(1))/parasitics/$(signoff_corner_$(corner)).spef $(2)/$(1)_$(corner).spef &&) true
 	cp $(call results_of,$(1))/$(1).lef $(2)/$(1).lef
 	$(foreach corner,$(HAND_OFF_CORNERS),cp $(call results_of,$(1))/$(1)_$(corner).lib $(2)/$(1)_$(corner).lib &&) true
+	cp $(call results_of,$(1))/spares.csv $(2)/$(1)_spares.csv
+	python3 scripts/check_spares.py --def $(call results_of,$(1))/6_final.def --inventory $(2)/$(1)_spares.csv \
+	  --flow $(FLOW_DIR) --level $(1) --outline $(TOP_OUTLINE)
 endef
 
 # Write the constraints of mode $(2) as they apply to the final layout, so

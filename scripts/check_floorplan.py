@@ -22,6 +22,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # register names of the synchroniser flops, which stay out of the chains
 SYNC_FLOPS = re.compile(r"sync_stage1|sync_stage2|rst_delay_n")
 
+# spare cells, which no chain holds (the plan's section on spare cells)
+SPARE_CELL = re.compile(r"^spare_\d{3}_")
+
 SLICE_NORTH = re.compile(r"^(lane_|occupancy|grant_|result_|steal_room|busy|pop\[|home_credit)")
 SLICE_SOUTH = re.compile(r"^(enq_|scan_|clk$|rst_n$)")
 ALLOC_SOUTH = re.compile(r"^(lane_|occupancy|grant_|result_|steal_room|busy|pop\[|home_credit|pop_drop|steal_hit|scan_|clk$|rst_n$)")
@@ -246,7 +249,8 @@ def check_level(level, layout, sizes, flow, faults, routed):
     unswapped = [n for n in plain if not SYNC_FLOPS.search(n)]
     if unswapped:
         fault("%d plain flops not swapped for scan, such as %s" % (len(unswapped), unswapped[0]))
-    scan = {n for n, c in layout.components.items() if c[0].startswith("SDFH")}
+    # Spare flops stay out of the chains; the spare-cell check holds them.
+    scan = {n for n, c in layout.components.items() if c[0].startswith("SDFH") and not SPARE_CELL.match(n)}
     caught = [n for n in scan if SYNC_FLOPS.search(n)]
     if caught:
         fault("synchroniser flop %s is a scan flop" % caught[0])

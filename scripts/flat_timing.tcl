@@ -187,14 +187,25 @@ set share [expr {100.0 * ($unannotated + [dict size $own]) / $drivers}]
 puts [format "PARASITICS %s %d drivers: %d unannotated, %d missing loads of their own level (%.3f%%, limit %s%%), %d across a partition pin" \
         $corner $drivers $unannotated [dict size $own] $share $unannotated_limit [dict size $crossing]]
 
-# registers that no clock reaches
+# registers that no clock reaches, but for the spare cells, whose clock
+# pins a tie cell of their island holds (the spare-cell check holds them
+# to the plan)
 set unclocked {}
+set spares_tied 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin clocks] eq ""} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_\[0-9\]\[0-9\]\[0-9\]_* [get_property $cell name]]} {
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr spares_tied
+        continue
+      }
+    }
     lappend unclocked [get_full_name $pin]
   }
 }
-puts "UNCLOCKED $corner [llength $unclocked]"
+puts "UNCLOCKED $corner [llength $unclocked] ($spares_tied spare clock pins on their tie cells left out)"
 foreach pin [lrange $unclocked 0 9] {
   puts "  $pin"
 }

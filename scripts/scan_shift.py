@@ -18,6 +18,9 @@ EXTRA_BITS = 16
 # longest chain allowed, against the mean of the level's chains
 BALANCE_LIMIT = 1.2
 
+# spare cells, which no chain holds (the plan's section on spare cells)
+SPARE_CELL = re.compile(r"^\\?spare_\d{3}_")
+
 started = time.time()
 
 
@@ -536,7 +539,9 @@ def trace_level(level, netlist, cells, partitions):
         if chain.problem is None and len(chain.clocks) > 1:
             chain.problem = f"the chain mixes the clocks {', '.join(sorted(chain.clocks))}"
         chains[index] = chain
-    scan_flops = sum(1 for cell, _, _ in netlist.instances if cell in cells and cells[cell].kind == "scan_flop")
+    # Spare flops stay out of the chains; the spare-cell check holds them.
+    scan_flops = sum(1 for cell, name, _ in netlist.instances
+                     if cell in cells and cells[cell].kind == "scan_flop" and not SPARE_CELL.match(name))
     chained = sum(len(chain.flops) for chain in chains.values())
     return graph, chains, scan_flops - chained
 

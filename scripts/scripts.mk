@@ -360,6 +360,19 @@ pin-cases-good:
 	python3 scripts/pin_compare.py tests/cases/pins/base.csv tests/cases/pins/reduced.csv
 	python3 scripts/pin_compare.py --released tests/cases/pins/released_base.csv tests/cases/pins/base.csv
 
+# Spare-cell cases on a copy of the slice's final layout: one island taken
+# out, and one spare input moved onto a signal net, must each fail.
+SCRIPT_CASES += spares-island-removed spares-input-on-signal
+spare_case = python3 scripts/spare_case.py --def $(call results_of,rxq_slice)/6_final.def --case $(1) \
+  --out $(SCRIPTS_OUT)/cases/spares_$(1).def && \
+  python3 scripts/check_spares.py --def $(SCRIPTS_OUT)/cases/spares_$(1).def --flow $(FLOW_DIR) --level rxq_slice
+
+case_command_spares-island-removed := $(call spare_case,island-removed)
+case_expect_spares-island-removed := FAIL: rxq_slice: 34 islands, the plan gives 35
+
+case_command_spares-input-on-signal := $(call spare_case,input-on-signal)
+case_expect_spares-input-on-signal := FAIL: rxq_slice: spare input spare_001_compare_0/A is on
+
 .PHONY: script-cases $(addprefix case-,$(SCRIPT_CASES))
 script-cases: $(addprefix case-,$(SCRIPT_CASES))
 
@@ -398,3 +411,13 @@ pin-files:
 	$(MAKE) --no-print-directory TOP_OUTLINE=reduced pin-file
 	python3 scripts/pin_compare.py $(HAND_OFF)/base/rxq_pins.csv $(HAND_OFF)/reduced/rxq_pins.csv
 
+
+# Spare cells of each level's final layout against the plan's section on
+# spare cells: kinds and counts, ties, open outputs and reach. The top is
+# checked on TOP_OUTLINE.
+SPARE_LEVELS ?= rxq_slice rxq_alloc rxq
+.PHONY: check-spares $(addprefix check-spares-,$(SPARE_LEVELS))
+check-spares: $(addprefix check-spares-,$(SPARE_LEVELS))
+
+$(addprefix check-spares-,$(SPARE_LEVELS)): check-spares-%:
+	python3 scripts/check_spares.py --def $(call results_of,$*)/6_final.def --flow $(FLOW_DIR) --level $* --outline $(TOP_OUTLINE)
