@@ -20,9 +20,20 @@ hierarchy_signed   = $(and $(wildcard $(call hierarchy_run,$(1))/layout/final.v)
 hierarchy_netlist  = $(if $(call hierarchy_signed,$(1),$(2)),$(call hierarchy_run,$(1))/layout/final.v,$(call hierarchy_router,$(1))/6_final.v)
 hierarchy_spef     = $(if $(call hierarchy_signed,$(1),$(2)),$(call hierarchy_run,$(1))/parasitics/$(2).spef,$(call hierarchy_router,$(1))/6_final.spef)
 hierarchy_inputs   = -corner $(1) \
-  -top_netlist $(call hierarchy_netlist,rxq,$(1)) -top_spef $(call hierarchy_spef,rxq,$(1)) \
+  -top_netlist $(call hierarchy_netlist,rxq,$(1)) -top_spef $(HIERARCHY_OUT)/spef/$(1).spef \
   -slice_netlist $(call hierarchy_netlist,rxq_slice,$(1)) -slice_spef $(call hierarchy_spef,rxq_slice,$(1)) \
   -alloc_netlist $(call hierarchy_netlist,rxq_alloc,$(1)) -alloc_spef $(call hierarchy_spef,rxq_alloc,$(1))
+
+# The timer joins no parasitics across a hierarchical pin, so it would
+# give each partition's first clock cells the driver's own arrival and slew
+# and leave their load off the driver: 3.5 ps early on the allocator's
+# 40 um wire of the base top, 10 ps on the reduced. Hang each partition's
+# clock net on the top's net at the pin instead, in a copy of the top's SPEF.
+$(HIERARCHY_OUT)/spef/%.spef: FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/join_clock_spef.py --top $(call hierarchy_spef,rxq,$*) \
+	  --partition rxq_slice=$(call hierarchy_spef,rxq_slice,$*) --partition rxq_alloc=$(call hierarchy_spef,rxq_alloc,$*) \
+	  --out $@
 
 FLAT_TIMING_CORNERS := $(addprefix flat-timing-,$(HIERARCHY_CORNERS))
 CLOCK_SKEW_CORNERS  := $(addprefix clock-skew-,$(HIERARCHY_CORNERS))
@@ -37,13 +48,13 @@ flat-timing:
 clock-skew:
 	@status=0; for corner in $(HIERARCHY_CORNERS); do $(MAKE) --no-print-directory clock-skew-$$corner || status=1; done; exit $$status
 
-$(FLAT_TIMING_CORNERS): flat-timing-%:
+$(FLAT_TIMING_CORNERS): flat-timing-%: $(HIERARCHY_OUT)/spef/%.spef
 	@mkdir -p $(HIERARCHY_OUT)/flat_timing/$*
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) \
 	  FLAT_TIMING_ARGS="$(call hierarchy_inputs,$*) -out $(HIERARCHY_OUT)/flat_timing/$*" \
 	  $(HIERARCHY_EXE) scripts/flat_timing.tcl 2>&1 | tee $(HIERARCHY_OUT)/flat_timing/$*.log
 
-$(CLOCK_SKEW_CORNERS): clock-skew-%:
+$(CLOCK_SKEW_CORNERS): clock-skew-%: $(HIERARCHY_OUT)/spef/%.spef
 	@mkdir -p $(HIERARCHY_OUT)/clock_skew/$*
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) \
 	  CLOCK_SKEW_ARGS="$(call hierarchy_inputs,$*) -out $(HIERARCHY_OUT)/clock_skew/$*" \
@@ -71,7 +82,7 @@ case_expect_clock-skew-slow-slice-tree   := FAIL: skew
 .PHONY: hierarchy-cases $(addprefix case-,$(HIERARCHY_CASES))
 hierarchy-cases: $(addprefix case-,$(HIERARCHY_CASES))
 
-$(addprefix case-,$(HIERARCHY_CASES)): case-%:
+$(addprefix case-,$(HIERARCHY_CASES)): case-%: $(HIERARCHY_OUT)/spef/SS.spef
 	@mkdir -p $(HIERARCHY_OUT)/cases/$*
 	@echo "case $*: expecting a failure"
 	@FLOW_HOME=$(FLOW_HOME) $(case_variable_$*)="$(call hierarchy_inputs,SS) $(case_args_$*) -out $(HIERARCHY_OUT)/cases/$*" \

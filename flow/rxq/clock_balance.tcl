@@ -4,10 +4,10 @@
 # from its view, which left the slices' registers up to 44 ps ahead of the
 # allocator's, against the 30 ps that the partition budgets allow between
 # the two. Delay each slice's pin with buffers toward its aim, which is
-# set by the middle of the allocator's registers: the pin's arrival plus
-# the mean of the view's min_clock_tree_path and max_clock_tree_path. Then
-# size the slices' branch gates and the buffer that drives the allocator's
-# pin for the last few picoseconds.
+# set by the mean of the allocator's registers: the pin's arrival plus the
+# mean latency of its registers that is written beside the view. Then size
+# the slices' branch gates and the buffer that drives the allocator's pin
+# for the last few picoseconds.
 set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/rxq/clock_views.tcl

@@ -56,14 +56,39 @@ proc pin_slew {pin} {
   return $slew
 }
 
-# Read each partition's slow view once, by the cell that it describes.
+# Read each partition's slow view once, by the cell that it describes,
+# and the mean latency of its registers that is written beside it.
 set ::partition_views {}
+set ::partition_latencies {}
 foreach file $::env(PARTITION_SLOW_VIEWS) {
   set channel [open $file]
   set text [read $channel]
   close $channel
   regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell
   dict set ::partition_views $cell $text
+  set table [file rootname $file].clock
+  if {![file exists $table]} {
+    utl::warn FLW 986 "no register latency beside $file, so $cell's registers are taken midway between its earliest and latest"
+    continue
+  }
+  set channel [open $table]
+  set lines [split [read $channel] \n]
+  close $channel
+  set slews [lindex [lsearch -inline $lines {slew *}] 1]
+  set values [lindex [lsearch -inline $lines {latency *}] 1]
+  if {$slews eq "" || [llength [split $slews ,]] != [llength [split $values ,]]} {
+    utl::error FLW 987 "$table gives no latency by slew"
+  }
+  dict set ::partition_latencies $cell [list [split $slews ,] [split $values ,]]
+}
+
+# Mean latency of a partition's registers behind its clock pin, at the
+# given slew on the pin, in ps.
+proc partition_latency {cell slew} {
+  if {[dict exists $::partition_latencies $cell]} {
+    return [table_value {*}[dict get $::partition_latencies $cell] $slew]
+  }
+  return [view_latency [dict get $::partition_views $cell] $slew]
 }
 
 # Aim each slice's registers against the allocator's (SLICE_CLOCK_AIM, ps
@@ -140,7 +165,7 @@ proc slice_aim {slice allocator} {
 proc register_middle {name} {
   set master [[[ord::get_db_block] findInst $name] getMaster]
   set pin $name/clk
-  return [expr {[slow_arrival $pin] + [view_latency [dict get $::partition_views [$master getName]] [pin_slew $pin]]}]
+  return [expr {[slow_arrival $pin] + [partition_latency [$master getName] [pin_slew $pin]]}]
 }
 
 # Sizes for the slices' branch gates and for the allocator's driver, all in
