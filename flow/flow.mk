@@ -104,7 +104,7 @@ $(call results_of,$(1))/1_synth.odb: $(call results_of,$(1))/1_2_yosys.v $(call 
 $(call results_of,$(1))/placement.stamp: FORCE
 	$$(call settings_stamp,$$@,$(call placement_settings,$(1)),$(call results_of,$(1))/2_floorplan.odb)
 
-.PHONY: floorplan-$(1) place-$(1) image-$(1) image-routed-$(1)
+.PHONY: floorplan-$(1) place-$(1) image-$(1) image-routed-$(1) image-spares-$(1)
 floorplan-$(1): $(call results_of,$(1))/1_synth.odb
 	$(call run_flow,$(1),floorplan)
 
@@ -118,6 +118,12 @@ image-$(1):
 
 image-routed-$(1):
 	$$(call draw_level,$(1),6_final,routed)
+
+# Mark the spare islands of the final layout over its registers.
+image-spares-$(1):
+	python3 scripts/spare_picture.py --def $(call results_of,$(1))/6_final.def --title $(call image_name,$(1),spares) \
+	  $(if $(filter rxq,$(1)),--lef $(call results_of,rxq_slice)/rxq_slice.lef --lef $(call results_of,rxq_alloc)/rxq_alloc.lef) \
+	  --out doc/images/$(call image_name,$(1),spares).png
 
 # Build the clock tree, route and finish a level, each stage from the
 # database of the one before. A changed setting of a stage makes its input
