@@ -3,6 +3,6 @@
 # base: derived by scripts/clock_aim.py from 4249 pairs of flat timing at SS of the base top of commit 15fcad2
 SLICE_CLOCK_AIM_base = u_slice0 -9.3 u_slice1 -7.4 u_slice2 -7.9 u_slice3 -5.4
 ALLOC_CLOCK_AIM_base =
-# reduced: derived by scripts/clock_aim.py from 4248 pairs of flat timing at SS of the reduced top of commit 269718c
-SLICE_CLOCK_AIM_reduced = u_slice0 0.0 u_slice1 2.5 u_slice2 -1.5 u_slice3 -0.2
+# reduced: derived by scripts/clock_aim.py from 4247 pairs of flat timing at SS of the reduced top of commit 27e960c
+SLICE_CLOCK_AIM_reduced = u_slice0 -8.4 u_slice1 -8.1 u_slice2 -9.8 u_slice3 -9.9
 ALLOC_CLOCK_AIM_reduced =
