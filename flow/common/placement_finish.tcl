@@ -3,10 +3,50 @@
 # Repair setup once more on the legal placement, where wires are known
 # better than after global placement, and legalise the changes.
 source $::env(FLOW_DIR)/common/placement_repair.tcl
+
+# Remove the gates that the repair left driving nothing, until none is
+# left. One such inverter on the top had no wire on its output, which the
+# idle-power check counts as a driver without parasitics. The spares stay.
+set block [ord::get_db_block]
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]
+        || [regexp {^(SDFH|DFFH|ICG|TIE|DLL)} [$master getName]]} {
+      continue
+    }
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      lappend outputs $net
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {[llength $outputs] && !$loaded} {
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+utl::info FLW 948 "$removed gates that drove nothing removed"
+
 detailed_placement
 check_placement
 
-set block [ord::get_db_block]
 set core_area [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] * [ord::dbu_to_microns [[$block getCoreArea] dy]]}]
 
 # Add up cells, taps and macros over the core, leaving out fill.
