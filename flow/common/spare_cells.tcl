@@ -26,14 +26,14 @@ while {[gets $mix_file line] >= 0} {
   lassign [split $line ,] kind cell count
   set master [$db findMaster $cell]
   if {$master eq "NULL"} {
-    utl::error FLW 981 "spare cell $cell is in no library"
+    utl::error FLW 1001 "spare cell $cell is in no library"
   }
   lappend mix [list $kind $master $count]
 }
 close $mix_file
 set tie_entries [lsearch -all -inline -index 0 $mix tie]
 if {[llength $tie_entries] != 1 || [lindex $tie_entries 0 2] != 1} {
-  utl::error FLW 982 "the spare mix needs one tie cell an island"
+  utl::error FLW 1002 "the spare mix needs one tie cell an island"
 }
 
 # Rows in um, with their orientation and site width
@@ -168,7 +168,7 @@ set tie_cells {}
 proc spare_create {name master x y orient} {
   set inst [odb::dbInst_create $::sp_block $master $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 983 "could not create spare $name"
+    utl::error FLW 1003 "could not create spare $name"
   }
   $inst setOrient $orient
   $inst setLocation [spare_dbu $x] [spare_dbu $y]
@@ -209,11 +209,11 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
     lassign [split $line ,] name cell x y orient island tie
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
-      utl::error FLW 984 "spare $name of $::env(SPARE_FROM): cell $cell is in no library"
+      utl::error FLW 1004 "spare $name of $::env(SPARE_FROM): cell $cell is in no library"
     }
     set x1 [expr {$x + [spare_um [$master getWidth]]}]
     if {$x < [lindex $core_box 0] || $x1 > [lindex $core_box 2] || $y < [lindex $core_box 1] || $y > [lindex $core_box 3]} {
-      utl::error FLW 985 "spare $name of $::env(SPARE_FROM) at $x $y lies outside this core"
+      utl::error FLW 1005 "spare $name of $::env(SPARE_FROM) at $x $y lies outside this core"
     }
     set inst [spare_create $name $master $x $y [dict get {N R0 FS MX S R180 FN MY W R90 FW MXR90 E R270 FE MYR90} $orient]]
     $inst setPlacementStatus FIRM
@@ -225,13 +225,13 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
   close $from
   dict for {island cells} $by_island {
     if {![dict exists $ties $island]} {
-      utl::error FLW 986 "island $island of $::env(SPARE_FROM) has no tie cell"
+      utl::error FLW 1006 "island $island of $::env(SPARE_FROM) has no tie cell"
     }
     set tie [dict get $ties $island]
     spare_tie [scan $island %d] $tie [lsearch -all -inline -not -exact $cells $tie]
     lappend sp_islands [list 0 0 from]
   }
-  utl::info FLW 987 "spare cells: [dict size $by_island] islands kept from $::env(SPARE_FROM)"
+  utl::info FLW 1007 "spare cells: [dict size $by_island] islands kept from $::env(SPARE_FROM)"
 } else {
   source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/spare_plan.tcl
 
@@ -290,12 +290,12 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
         }
       }
       default {
-        utl::error FLW 988 "spare keep-out kind $what is unknown"
+        utl::error FLW 1008 "spare keep-out kind $what is unknown"
       }
     }
   }
 
-  utl::info FLW 995 "spare plan: [llength $sp_keepout] keep-out boxes[join [lmap box $sp_keepout {format { (%.1f %.1f %.1f %.1f)} {*}$box}] {}]"
+  utl::info FLW 1015 "spare plan: [llength $sp_keepout] keep-out boxes[join [lmap box $sp_keepout {format { (%.1f %.1f %.1f %.1f)} {*}$box}] {}]"
 
   # Put an island at the middle of each cluster of the control registers.
   set registers {}
@@ -315,7 +315,7 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
       }
     }
     if {[llength $points] < $count} {
-      utl::error FLW 989 "spare plan: [llength $points] registers match $pattern, fewer than $count clusters"
+      utl::error FLW 1009 "spare plan: [llength $points] registers match $pattern, fewer than $count clusters"
     }
     # Cluster by k-means, started from points spread along x.
     set sorted [lsort -real -index 0 $points]
@@ -354,7 +354,7 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
         lappend sp_islands [concat $spot [list dense:$pattern]]
         incr dense_count
       } else {
-        utl::warn FLW 990 "spare plan: no room for an island near [format {%.1f %.1f} $cx $cy] ($pattern)"
+        utl::warn FLW 1010 "spare plan: no room for an island near [format {%.1f %.1f} $cx $cy] ($pattern)"
       }
     }
   }
@@ -377,7 +377,7 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
   }
 
   if {[llength $sp_islands] != $spare_islands} {
-    utl::error FLW 991 "spare plan: [llength $sp_islands] islands ($grid_count on the grid, $dense_count near the control logic), the plan gives $spare_islands"
+    utl::error FLW 1011 "spare plan: [llength $sp_islands] islands ($grid_count on the grid, $dense_count near the control logic), the plan gives $spare_islands"
   }
 
   # Number the islands from the south-west and lay their cells.
@@ -421,7 +421,7 @@ if {[info exists ::env(SPARE_FROM)] && $::env(SPARE_FROM) ne ""} {
     incr number
   }
   close $record
-  utl::info FLW 992 "spare cells: [llength $sp_islands] islands, $grid_count on a grid of [join $spare_pitch { x }] um and $dense_count near the control logic"
+  utl::info FLW 1012 "spare cells: [llength $sp_islands] islands, $grid_count on a grid of [join $spare_pitch { x }] um and $dense_count near the control logic"
 }
 global_connect
 
@@ -445,7 +445,7 @@ foreach inst [$sp_block getInsts] {
   }
 }
 set share [expr {100.0 * $spare_area / $cell_area}]
-utl::info FLW 993 [format "spare cells: %d cells of %.1f um2, %.2f%% of %.1f um2 of standard cells" $spare_count $spare_area $share $cell_area]
+utl::info FLW 1013 [format "spare cells: %d cells of %.1f um2, %.2f%% of %.1f um2 of standard cells" $spare_count $spare_area $share $cell_area]
 if {$share < 1.5 || $share > 3.0} {
-  utl::warn FLW 994 [format "spare cells take %.2f%% of the standard-cell area before repair and the tree, outside 1.5%% to 3%%" $share]
+  utl::warn FLW 1014 [format "spare cells take %.2f%% of the standard-cell area before repair and the tree, outside 1.5%% to 3%%" $share]
 }

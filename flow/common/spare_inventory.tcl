@@ -21,4 +21,4 @@ foreach line [lsort $lines] {
   puts $out $line
 }
 close $out
-utl::info FLW 996 "spare inventory: [llength $lines] cells in $::env(RESULTS_DIR)/spares.csv"
+utl::info FLW 1016 "spare inventory: [llength $lines] cells in $::env(RESULTS_DIR)/spares.csv"

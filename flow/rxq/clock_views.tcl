@@ -68,7 +68,7 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
   dict set ::partition_views $cell $text
   set table [file rootname $file].clock
   if {![file exists $table]} {
-    utl::warn FLW 986 "no register latency beside $file, so $cell's registers are taken midway between its earliest and latest"
+    utl::warn FLW 997 "no register latency beside $file, so $cell's registers are taken midway between its earliest and latest"
     continue
   }
   set channel [open $table]
@@ -77,7 +77,7 @@ foreach file $::env(PARTITION_SLOW_VIEWS) {
   set slews [lindex [lsearch -inline $lines {slew *}] 1]
   set values [lindex [lsearch -inline $lines {latency *}] 1]
   if {$slews eq "" || [llength [split $slews ,]] != [llength [split $values ,]]} {
-    utl::error FLW 987 "$table gives no latency by slew"
+    utl::error FLW 998 "$table gives no latency by slew"
   }
   dict set ::partition_latencies $cell [list [split $slews ,] [split $values ,]]
 }
