@@ -164,9 +164,17 @@ set partial ""
 set section ""
 set crossing {}
 set own {}
+set spares_open 0
 foreach line $lines {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
     set section bare
+  } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> driver]} {
+    # Leave out the spare cells' outputs, which are open and have no wire.
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] == 1 && [string match spare_\[0-9\]\[0-9\]\[0-9\]_* [get_property [get_cells -of_objects $pin] name]]
+        && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+      incr spares_open
+    }
   } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
     set section partial
   } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
@@ -183,9 +191,10 @@ if {$unannotated eq "" || $partial eq ""} {
 }
 set drivers [llength [get_pins -hierarchical -filter "direction == output && is_hierarchical == 0" *]]
 set drivers [expr {$drivers + [llength [all_inputs]]}]
+set unannotated [expr {$unannotated - $spares_open}]
 set share [expr {100.0 * ($unannotated + [dict size $own]) / $drivers}]
-puts [format "PARASITICS %s %d drivers: %d unannotated, %d missing loads of their own level (%.3f%%, limit %s%%), %d across a partition pin" \
-        $corner $drivers $unannotated [dict size $own] $share $unannotated_limit [dict size $crossing]]
+puts [format "PARASITICS %s %d drivers: %d unannotated, %d missing loads of their own level (%.3f%%, limit %s%%), %d across a partition pin, %d open spare outputs left out" \
+        $corner $drivers $unannotated [dict size $own] $share $unannotated_limit [dict size $crossing] $spares_open]
 
 # registers that no clock reaches, but for the spare cells, whose clock
 # pins a tie cell of their island holds (the spare-cell check holds them
