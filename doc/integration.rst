@@ -86,11 +86,15 @@ tree reaches its earliest registers 11 ps sooner at SS and its latest
 the outline that you integrate.
 
 Balance your tree by taking the block's ``clk`` pin as a sink whose
-insertion delay is the mean of the two arcs at your slew, as the block's own
-tree takes each partition's clock pin. The port budgets below are set
-against the mean arrival of ``clk`` at the block's registers, so a
-neighbour's register that talks to the block must see its clock edge at that
-time. Any difference between the two comes out of the budget on that edge.
+insertion delay is the mean arrival at the block's registers. The port
+budgets below are set against that mean, so a neighbour's register that
+talks to the block must see its clock edge at that time, and any difference
+between the two comes out of the budget on that edge. The middle of the two
+arcs is an estimate of the mean that is only as good as the tree is even:
+inside a slice the mean lies 7.5 ps below the middle at SS. The block's own
+tree therefore takes each partition's clock pin at the mean latency of its
+registers, from a table that is written beside each partition's views
+(``LEVEL_CORNER.clock`` in ``views/``).
 
 Port budgets
 ------------
@@ -442,9 +446,14 @@ verdict and a checksum of every file.
      - the top's constraints for each mode, standing alone
    * - ``rxq_pins.csv``
      - the pin file
+   * - ``rxq_spares.csv``
+     - the top's spare cells in that outline (see Changes after the base
+       layers are fixed)
    * - ``rxq_slice/``, ``rxq_alloc/``
-     - each partition's abstract, timing models, final netlist, parasitics
-       and constraints, named as the top's
+     - each partition's abstract, timing models, final netlist, parasitics,
+       constraints and spare cells, named as the top's, and its final
+       routed layout as DEF (``rxq_slice.def``, ``rxq_alloc.def``), held to
+       the checksum that its sign-off run judged
 
 To time the block flat, link the top's netlist with ``rxq_slice.v`` and
 ``rxq_alloc.v``, and read each partition's SPEF into each of its instances
@@ -459,3 +468,72 @@ from that view with a 10% derate. Every figure that rests on it is an
 estimate: the slices' slack on paths into and out of the SRAMs at those
 corners, the block's power, and the IR drop, which counts each SRAM as
 2 mW.
+
+Changes after the base layers are fixed
+---------------------------------------
+
+Every level carries spare cells, so that a fault found after the base
+layers are fixed, or a late change of function, can be made in metal
+alone. In this kit the cells own everything up to and including M1 (their
+pins are on M1) and the routing starts on M2, so a metal-only change may
+alter V1 and the signal wiring of M2 to M6 in a partition, or of M2 to M7
+in the top. The cells, the taps and the fill must stay where they are, and
+so must the power grid's rails and straps (M1, M2, M5 and M6 in a
+partition; M5 to M9 in the top) and the partitions' pins.
+
+The spares stand in islands of 14 cells each: one ``SDFHx1_ASAP7_75t_R``
+scan flop, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
+``OAI22x1``, one ``XOR2x1``, one ``XNOR2x1``, two ``INVx1``, one
+``BUFx4``, all RVT, the LVT clock gate ``ICGx1_ASAP7_75t_L`` and one
+``TIELOx1_ASAP7_75t_R`` that holds every input of the island low.
+
+.. list-table:: Spare islands of release 1.2
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Islands
+     - Largest distance from a register to a spare of each kind
+   * - ``rxq_slice`` (each of four)
+     - 35
+     - 20 um
+   * - ``rxq_alloc``
+     - 138
+     - 20 um
+   * - ``rxq``, both outlines
+     - 30
+     - 40 um
+
+A spare is named ``spare_NNN_KIND_K``, where NNN numbers its island from
+the south-west of its level, KIND is ``register``, ``compare``,
+``enable`` or ``buffer`` and K counts the island's cells of that kind;
+the island's tie cell is ``spare_NNN_tie`` and its net
+``spare_NNN_tie_net``. Each hand-off folder lists its level's spares in
+``LEVEL_spares.csv`` (instance, cell, lower-left x and y in um, DEF
+orientation, island, tie cell). To use a spare, disconnect the inputs
+that you need from the tie net and connect them and the output to the
+logic; an input that you leave on the tie net stays low. The spares are
+dont-touch in the router's database, so its repair leaves them alone. The
+reduced outline holds the base outline's spares in the same places.
+
+Judge a change with a sign-off configuration of its own that includes the
+level's configuration and freezes the base layers against the release 1.2
+layout of that level:
+
+::
+
+    [frozen]
+    start = "hand-off/rxq_slice/rxq_slice.def"
+    keep = ["base_layers", "ports", "pins", "outline"]
+    layers = ["M1", "M5", "M6"]
+    reason = "metal-only change on the spare cells of release 1.2"
+
+``base_layers`` fails when any cell, spare or not, has moved, changed or
+gone, and ``layers`` lists the metal that must stay as it is. Check the
+start's checksum against runs/release.rst, Release 1.2, first. The check
+refuses a start that is the final layout itself. It was run once with such
+a configuration on the release 1.2 slice against a start in which one spare
+NAND2 stood one site to the east: ``base_layers`` failed on that cell alone
+and the other six items passed. No real metal-only change has been judged
+with it.
+

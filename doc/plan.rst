@@ -1249,7 +1249,7 @@ beside which global routing is fullest.
    * - compare
      - ``NAND2x1``, ``NOR2x1`` (two each), ``AOI22x1``, ``OAI22x1``,
        ``XOR2x1``, ``XNOR2x1``, ``INVx1`` (two), all RVT
-     - 9
+     - 10
      - a compare or select: NAND, NOR, AOI and OAI make any small function
        or a two-way select, XOR and XNOR an equality bit, and with the flop,
        the XOR and a NAND and an inverter (an AND) a counter bit
@@ -1275,7 +1275,7 @@ beside which global routing is fullest.
 The figures are the mean of the state-dependent leakage in the slow (SS,
 0.63 V, 100 C) and typical libraries. An island leaks 27.4 nW at SS, most of
 it in the LVT clock gate, and takes 1.85 um2 (6.86 um of cells in two rows).
-The whole block's 306 islands (below) leak about 8.4 uW at SS, against 93 mW
+The whole block's 308 islands (below) leak about 8.4 uW at SS, against 93 mW
 of the top's sign-off power, so they change no power figure of the plan.
 
 Each input of a spare, the flop's and the clock gate's clock pins included,
@@ -1299,7 +1299,7 @@ global routing is fullest in the release 1.1 layouts:
 
 .. list-table:: Spare plan of each level
    :header-rows: 1
-   :widths: 12 14 30 26 8 10
+   :widths: 12 13 27 24 12 12
 
    * - Level
      - Grid pitch
@@ -1324,11 +1324,42 @@ global routing is fullest in the release 1.1 layouts:
      - 20 um
    * - ``rxq``
      - 62.0 x 52.0 um
-     - the steering unit (4), the ring node with its reset (3)
+     - the steering unit (4), the ring node with its reset (3), the steal
+       counters (2)
      - 6 um round slice 0's south pins, the joint under the allocator, the
        north gap of the core ports' buffers
-     - 28, the same on both outlines
+     - 30, the same on both outlines
      - 40 um
+
+An island holds 14 cells, so the amounts come out as below on the final
+layouts of release 1.2 (``make check-spares``). The top's share is the
+largest, because its own logic is small against the area that its islands
+must cover.
+
+.. list-table:: Amount of spare cells by level
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - Level
+     - Spare cells
+     - Spare area
+     - Standard-cell area without spares
+     - Share (1.5% to 3%)
+   * - ``rxq_slice``
+     - 490
+     - 64.8 um2
+     - 3,372.9 um2
+     - 1.92%
+   * - ``rxq_alloc``
+     - 1,932
+     - 255.5 um2
+     - 11,360.0 um2
+     - 2.25%
+   * - ``rxq``, base
+     - 420
+     - 55.5 um2
+     - 2,172.7 um2
+     - 2.56%
 
 The reach is the largest distance, in x plus y, from any register of the
 level to the nearest spare of each kind. A patch that takes a spare at the

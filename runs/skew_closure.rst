@@ -289,3 +289,181 @@ The reduced outline kept the aims derived from the tops of d44a163; with
 the tops of c3b042a it leaves 29.1 ps at SS, 0.9 ps inside the limit; at FF it
 leaves 15.3 ps, and 27.2 ps across the hierarchy. The figures of the final
 layouts in the release run are in runs/release.rst.
+
+Release 1.2: the allocator's clock pin
+--------------------------------------
+
+Every change of a partition's views needed new aims, because the layout's
+timer and flat timing disagreed about where the allocator's registers are
+clocked, by 4 to 14 ps. The disagreement was measured on the release 1.1
+layouts of commit 98ed61d (the release run's build), with the layout's
+timer run on the routed tops as ``make clock-offsets`` runs it, and flat
+timing with the inputs of ``make clock-skew``. It splits into four parts:
+
+.. list-table:: Allocator, layout timer less flat timing, release 1.1 (ps)
+   :header-rows: 1
+   :widths: 48 13 13 13 13
+
+   * - Part
+     - base SS
+     - base FF
+     - reduced SS
+     - reduced FF
+   * - flat timing drops the wire across the partition's pin
+     - +4.5
+     - +3.7
+     - +11.5
+     - +9.7
+   * - middle of the view's clock arcs against the register mean
+     - +0.6
+     - +1.7
+     - +1.7
+     - +1.7
+   * - the flow's extraction of the top against sign-off's
+     - -1.2
+     - -0.7
+     - +0.3
+     - -0.2
+   * - the rest (views from the flow's partition SPEF, two timers)
+     - +0.5
+     - -0.1
+     - +0.5
+     - -0.1
+   * - **total**
+     - **+4.3**
+     - **+4.6**
+     - **+14.0**
+     - **+11.2**
+
+The largest part was in the project's own flat timing, not in the layout.
+The timer joins no parasitics across a hierarchical pin, so the
+allocator's first clock cells took the driver's own arrival and slew
+(78.4 ps and 10.3 ps at SS on the base top), and the driver saw only the
+top's wire, 2.8 fF, against 4.7 fF in the layout's timer. With the
+allocator's clock net hung on the top's net at the pin, both timers give
+88.2 ps at the pin on the same SPEF. The reduced top's allocator driver
+is a ``BUFx5`` on a 13.2 fF net with 8.8 ps of wire delay, which is why
+its part is the largest; the release 1.1 record expected it to be small
+there without measuring it. The view's pin load was right (2.75 fF
+against 2.72 fF of wire and gates inside).
+
+The views' part is larger on the slices, whose trees are lopsided: at SS
+the mean of a slice's registers lies 7.5 ps below the middle of its
+earliest and latest, which is all that the timing model's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give.
+
+Fix
+~~~
+
+* Flat timing and the skew check read a copy of the top's SPEF in which
+  each partition's clock net is joined to the top's net at the pin
+  (``scripts/join_clock_spef.py``, run by ``scripts/hierarchy.mk``).
+* Each partition's view is written with a table of its registers' mean
+  clock latency by slew at the pin (``LEVEL_CORNER.clock``, from
+  ``flow/common/write_views.tcl``), and the top's balance reads it in
+  place of the middle of the arcs (``flow/rxq/clock_views.tcl``). A view
+  without the table falls back to the arcs with a warning.
+
+.. list-table:: Layout timer less flat timing on the release 1.1 layouts (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - base SS
+     - base FF
+     - reduced SS
+     - reduced FF
+   * - allocator, before
+     - +4.3
+     - +4.6
+     - +14.0
+     - +11.2
+   * - allocator, after
+     - -0.7
+     - -0.8
+     - +0.7
+     - -0.2
+   * - slices, before
+     - +7.7 to +8.6
+     - +4.5 to +4.9
+     - +5.9 to +8.4
+     - +3.4 to +4.8
+   * - slices, after
+     - -0.9 to +0.2
+     - -1.5 to -0.8
+     - -2.6 to -0.9
+     - -2.8 to -1.2
+
+What is left, 1 to 3 ps on the reduced slices, is the extraction of the
+top in the flow against sign-off's, and the views' being written from the
+flow's partition SPEF. The views cannot remove it; sign-off's extraction
+in the loop would. Signal nets that cross a partition pin lose their far
+wire in flat timing the same way; they were not joined or measured.
+
+On the final layouts of release 1.2 the two timers agree within 1.1 ps at
+every partition (layout timer from ``make clock-offsets``, flat timing the
+mean of ``make clock-skew``'s arrivals, at SS; the fast corner was not
+compared):
+
+.. list-table:: Register mean at SS, final layouts of release 1.2 (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Top, timer
+     - allocator
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+     - top
+   * - base, layout timer
+     - 389.3
+     - 382.0
+     - 382.4
+     - 382.0
+     - 384.0
+     - 403.5
+   * - base, flat timing
+     - 388.8
+     - 381.4
+     - 382.2
+     - 382.1
+     - 384.2
+     - 406.1
+   * - reduced, layout timer
+     - 368.6
+     - 360.2
+     - 360.7
+     - 358.6
+     - 358.7
+     - 371.6
+   * - reduced, flat timing
+     - 368.3
+     - 359.4
+     - 360.3
+     - 357.5
+     - 358.2
+     - 371.7
+
+The aims were derived once more on each outline with the fix in place
+(``make clock-aim``; commits 27e960c and 9c64909) and now lie within
+4.5 ps of each other between the outlines, against 9 to 12 ps before.
+
+.. list-table:: Skew of the final layouts of release 1.2 (``make clock-skew``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - base SS / FF
+     - reduced SS / FF
+   * - between allocator and slice registers (30 ps)
+     - 27.1 / 24.6 ps
+     - 24.2 / 15.3 ps
+   * - across the hierarchy (100 ps)
+     - 48.9 / 38.8 ps
+     - 42.3 / 27.4 ps
+
+The reduced outline, 0.9 ps inside the limit in release 1.1, now keeps
+5.8 ps. The base outline keeps 2.9 ps: its top was placed once more after
+its aims were derived (the placement's removal of three gates that drove
+nothing), and its slices then landed up to 2 ps from their aims.
