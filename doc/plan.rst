@@ -1107,7 +1107,8 @@ allocator pins across the joint and are placed by one script. Slice pins on
 the north edge are the lane, occupancy, grant, grant wake, grant result,
 pops, steal room, busy and credit returns (160 in all), and on the south edge
 the enqueue, wake, space, scan, reset and ``clk``. The allocator's reports to
-the top leave at the east end of its south edge, toward the ring column, and
+the top (``pop_drop``, ``steal_hit_*``) leave at the east end of its south
+edge, toward the ring column, with their registers placed at the pins, and
 its ``clk``, reset and scan pins sit above the channel between slices 1 and
 2, where the trunk rises from the south pin. Partitions route on M1 to M6 and
 the top on M1 to M7.
