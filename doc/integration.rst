@@ -61,28 +61,28 @@ on-chip variation, early on the first and late on the second.
      - typical
      - fast
    * - ``clk``, base
-     - 297 to 358 ps
-     - 222 to 266 ps
-     - 178 to 214 ps
+     - 339 to 404 ps
+     - 254 to 302 ps
+     - 202 to 245 ps
    * - ``clk``, reduced
-     - 285 to 349 ps
-     - 211 to 267 ps
-     - 167 to 222 ps
+     - 324 to 389 ps
+     - 238 to 283 ps
+     - 188 to 224 ps
    * - ``ring_clk``, base
-     - 75 to 88 ps
-     - 59 to 68 ps
-     - 49 to 56 ps
+     - 89 to 102 ps
+     - 68 to 78 ps
+     - 56 to 64 ps
    * - ``ring_clk``, reduced
-     - 73 to 84 ps
-     - 57 to 65 ps
-     - 48 to 54 ps
+     - 75 to 86 ps
+     - 59 to 67 ps
+     - 50 to 56 ps
 
-These figures were read from the top's timing models in release 1.1's
+These figures were read from the top's timing models in release 1.2's
 hand-off (``make hand-off`` after ``make signoff`` on a clean checkout of
-commit 98ed61d), one model per corner. The two outlines place the top's
+commit f40693b), one model per corner. The two outlines place the top's
 own cells again, so their trees differ: the reduced outline's ``clk``
-tree reaches its earliest registers 11 ps sooner at SS and its latest
-9 ps sooner than the base's. Take the figures from the delivered models of
+tree reaches its earliest and its latest registers about 15 ps sooner at
+SS than the base's. Take the figures from the delivered models of
 the outline that you integrate.
 
 Balance your tree by taking the block's ``clk`` pin as a sink whose
