@@ -172,8 +172,8 @@ release each after its minimum length.
        made before it are ignored.
    * - ``ring_rst_n`` falls
      - ``ring_in_ready`` is low from the second ``ring_clk`` edge and
-       ``ring_out_valid`` falls. An access crossing to the core domain is
-       abandoned without a response.
+       ``ring_out_valid`` from the fourth. An access crossing to the core
+       domain is abandoned without a response.
    * - ``ring_rst_n`` rises
      - ``ring_in_ready`` rises within 4 ``ring_clk`` cycles.
 

@@ -165,7 +165,9 @@ space signal falls when a queue holds 64 descriptors, or when 61 of them are
 in its SRAM part (grants can drain the prefetch registers faster than the
 shared read port refills them), and the at most three entries already in
 flight use the rest, so no accepted descriptor is ever lost and no enqueue
-writes the SRAM word being read.
+writes the SRAM word being read. A descriptor accepted at edge *n* is
+appended at edge *n* + 4 when nothing waits ahead of it, and the steering
+unit sees the space that an append at edge *m* leaves from cycle *m* + 1.
 
 After reset, and with no queue full, ``rx_ready`` stays high and the block
 accepts one descriptor in every cycle.
@@ -178,16 +180,19 @@ are both high at a rising edge. Once ``core_valid[c]`` is high it stays high,
 with ``core_data`` unchanged, until the transfer. A port whose core is not
 ready delays only that core; every other port and every queue keeps moving.
 
-While ``core_valid[c]`` stays low, ``core_data[c]`` holds its value, except in
-the first cycles of a core reset. The reset clears ``core_data`` on every
-port: from the seventh rising edge of ``clk`` after ``rst_n`` falls (the
-eighth if the pin changes within the setup window of the first) every bit is
-0, so after a reset port *c* shows 0 until it offers its first descriptor.
+While ``core_valid[c]`` is low, ``core_data[c]`` shows the last home
+descriptor offered at port *c*, or 0 if none has been offered since a core
+reset, except in the first cycles of a core reset. The reset clears
+``core_data`` on every port: from the seventh rising edge of ``clk`` after
+``rst_n`` falls (the eighth if the pin changes within the setup window of the
+first) every bit is 0, so after a reset port *c* shows 0 until it offers its
+first descriptor.
 
 Each port has a home buffer of 5 descriptors and a stolen buffer of 4. When
 both hold a descriptor the port offers them alternately, starting with the
-home buffer after reset. The order between home and stolen descriptors at one
-port is free; within each buffer the order is arrival order.
+home buffer after reset. Beyond this alternation, the order between home and
+stolen descriptors at one port is free; within each buffer the order is
+arrival order.
 
 Pops
 ~~~~
@@ -264,7 +269,8 @@ Ordering rules
      - possible only as one home and one stolen descriptor; each goes to
        its own buffer and both are kept
    * - home and stolen descriptors at one port
-     - order between them is free; home descriptors keep queue order, stolen
+     - order between them is free beyond the alternation in Delivery to a
+       core; home descriptors keep queue order, stolen
        descriptors keep queue order within one steal
    * - descriptors of one connection at one port
      - arrive in acceptance order, since they all leave one queue on one lane
@@ -324,13 +330,21 @@ A read or write whose node field equals ``ring_node_id`` is served: it is
 taken off the ring and its response is sent downstream in its place, with op
 3, the request's tag, this node's number, the address, and the read data (0
 for writes and errors). Every other flit, responses and idle flits included,
-passes on unchanged one cycle after it is accepted. The node serves one
-request at a time. A second request for it is taken into the node's input
+passes on unchanged: a flit accepted at edge *n* is offered on ``ring_out``
+from cycle *n*, behind a waiting response or an earlier flit. The node serves
+one request at a time. A second request for it is taken into the node's input
 register and waits there, with ``ring_in_ready`` low, until the response to
 the first is offered downstream. So besides a response being offered, at most
 two requests for the node are held in it. Flits behind a waiting request wait
-too. A waiting response
-goes out ahead of passing flits.
+too. A waiting response goes out ahead of passing flits. Outside a ring
+reset, ``ring_in_ready`` is low only while a flit waits in the node's input
+register, so with ``ring_out_ready`` high and no response waiting the node
+passes a flit in every cycle.
+
+``ring_in_data`` is read only at a transfer. Once ``ring_out_valid`` is high
+it stays high, with ``ring_out_data`` unchanged, until the flit is taken,
+except in a ring reset. The node ignores the status field of a request and
+the data field of a read.
 
 A request to the core domain crosses by a four-phase request and acknowledge
 with the data held stable. While the core domain is in reset, or when it
@@ -385,6 +399,8 @@ falls on the second rising edge of its clock after the pin falls (the third
 if the pin changes within the setup window of the first), the top's
 logic enters reset on the third, and the partitions on the fourth. So no port
 accepts a transfer while the logic behind it is in reset.
+``ring_out_valid`` is low from the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +422,10 @@ accepts a transfer while the logic behind it is in reset.
        write had already taken effect
 
 The core-domain minimum covers the synchroniser, the clock-gate enables, the
-longest pipeline and the ring node's reaction: the node sees a core reset
-within three ``ring_clk`` cycles, withdraws its request, and the core side sees
-the withdrawal before the core reset ends. After a core reset the core side
-also waits to see the request low before it takes a new one.
+longest pipeline and the ring node's reaction: the node sees a core reset,
+and its end, within three ``ring_clk`` cycles, withdraws its request, and the
+core side sees the withdrawal before the core reset ends. After a core reset
+the core side also waits to see the request low before it takes a new one.
 
 After reset ends, a transfer may be offered from the first rising edge on.
 ``rx_ready`` rises within 6 ``clk`` cycles after ``rst_n`` rises, and until then

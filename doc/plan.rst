@@ -1398,12 +1398,14 @@ Enqueues in flight
 ~~~~~~~~~~~~~~~~~~
 
 The steering unit may register the space bits once at its input, because
-they come from up to 200 um away along the south channel. With that register
-the third stage first holds at the second edge after the append that made 64,
-so two more enqueues to that queue can be issued, at the append's own edge
-and at the next. They take places 65 and 66. The smallest allowed capacity,
-69, leaves three places spare, and the planned 70 leaves four. Without the
-input register only one enqueue is in flight.
+they come from up to 200 um away along the south channel. An enqueue that
+the third stage registers at edge *E* is captured by the slice at *E* + 1 and
+appended at *E* + 2. With the input register the third stage first holds at
+the second edge after the append that made 64, so when that append is at
+edge *A*, the enqueues registered at *A* - 1, *A* and *A* + 1 are all in
+flight. They take places 65 to 67. The smallest allowed capacity, 69, leaves
+two places spare, and the planned 70 leaves three. Without the input
+register two enqueues are in flight.
 
 Home buffer depth
 ~~~~~~~~~~~~~~~~~
