@@ -130,7 +130,7 @@ last column names the run that must pass for each finding.
      - ``+test=pops``
    * - M5
      - A single space bit cannot stop the enqueues already in flight, so a
-       full queue would take a 65th and a 66th descriptor.
+       full queue would take a 65th to a 67th descriptor.
      - minor
      - The space bit falls at 64, and the queue holds 64 +
        ``PREFETCH_DEPTH`` descriptors.
